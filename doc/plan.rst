@@ -1,0 +1,339 @@
+Estevan-WCE implementation plan
+===============================
+
+``estevan_wce`` is the posted write-combining and ordering engine of a 400G
+SmartNIC's PCIe Gen5 x16 host interface. Engines post small writes on
+``clk_core`` (900 MHz). The block merges them into 64-byte lines in an
+open-line table, queues closed lines per stream, and drains them as memory
+writes of up to 256 bytes into the PCIe clock domain (1.0 GHz), released
+against posted credits. A 576-bit receive DMA bus crosses the block through
+two flop stages on ``clk_pcie``. The chip has two copies, one per host port.
+
+The block is hardened flat on ASAP7 with 19 SRAMs (``fakeregfile_64x64``)
+and about 49,000 placed cells. The ports, registers and outcomes are in the
+interface specification (Estevan-WCE interface specification). This plan is
+the specification of the structure, clocking and floorplan behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 55 15
+
+   * - module
+     - clock
+     - function
+     - est. cells
+   * - ``ingress_port``
+     - core
+     - I0 port registers, two-entry skid buffer behind the registered ``ing_ready``
+     - 2,000
+   * - ``write_pipeline``
+     - core
+     - D stage (classify, epoch lookup), D and L data registers, W stage SRAM writes
+     - 1,200
+   * - ``config_regs``
+     - core
+     - registers, counters, error status, read return
+     - 1,500
+   * - ``line_table``
+     - core
+     - open-line table, compare, merge, allocate, age matrix, close port
+     - 15,000
+   * - ``order_control``
+     - core
+     - epochs, pending write per list, before-pending marking, append hold
+     - 2,500
+   * - ``slot_pool``
+     - core
+     - free map of the 64 line-buffer slots, next two free slots
+     - 800
+   * - ``write_path``
+     - core
+     - joins the five units above
+     - 0
+   * - ``line_buffer``
+     - core
+     - eight data SRAMs and the mask SRAM
+     - 600
+   * - ``closed_lists``
+     - core
+     - slot attributes, per-list linked lists, continue bits, eligibility
+     - 8,000
+   * - ``drain_scheduler``
+     - core
+     - round robin, piece forming, packing, header build, FIFO write, slot release
+     - 5,000
+   * - ``egress_fifo``
+     - both
+     - 8 data and 2 header SRAMs, Gray pointers, flush handshake
+     - 1,200
+   * - ``egress_port``
+     - pcie
+     - credit counts, release, beat sequencer, output registers
+     - 3,000
+   * - ``rx_pass``
+     - pcie
+     - 2 x 576 flops
+     - 1,200
+   * - ``reset_sync``
+     - each
+     - three-stage reset synchronizer, four copies
+     - 20
+   * - ``sram_64x64``, ``clock_gate``, ``sync_cell``
+     -
+     - wrappers of the SRAM, the ICG and the two-flop synchronizer
+     -
+   * - tree, hold, repair, scan
+     -
+     -
+     - 7,000
+
+The sizes are for ``OPEN_LINES`` = 32 and the platform's cell set without its
+``xp`` cells. The first synthesis sets the final value of ``OPEN_LINES``
+within 24 to 48 and the outline.
+
+Clocks and resets
+-----------------
+
+``clk_core`` clocks the write path, the line buffer, the closed lists, the
+drain and the write side of the egress FIFOs. ``clk_pcie`` clocks the read side
+of the egress FIFOs, ``egress_port`` and ``rx_pass``. The two clocks are
+asynchronous and share only the egress FIFOs and their handshake.
+
+Every reset synchronizer is three flops on the destination clock with no
+reset of their own: two ``sync_cell`` stages and one output register. The
+second stage gives an early reset, which clears ``ing_ready`` and the read
+return one edge before the rest of the domain. All logic inside a domain is
+reset synchronously, since no ASAP7 scan flop has an asynchronous reset.
+We synchronize assertion as well as release. An asynchronously asserted reset
+would reach state that survives it (the credit counts, the engine that
+samples ``ing_ready``) at an arbitrary point of the cycle and corrupt it, and
+it would need a timing exception.
+
+Egress FIFO flush. Both resets end in one handshake that empties the FIFOs.
+
+- The core side has three states: ``REQ``, ``SETTLE`` and ``RUN``. A core
+  reset puts it in ``REQ``, and so does the synchronized PCIe reset seen in
+  ``RUN``. Outside ``RUN`` the core data path is held cleared (open lines,
+  closed lists, pending writes, slots, drain) and ``ing_ready`` is 0; the
+  configuration is kept. In ``REQ`` the request is 1. When the synchronized
+  acknowledge is 1 and the PCIe domain is out of reset, both FIFO write
+  pointers are cleared and the state moves to ``SETTLE`` for four cycles, with
+  the request still 1, so that the cleared pointers are stable at the PCIe
+  side before it resumes. Then ``RUN`` drops the request.
+- The PCIe side leaves its reset waiting for a request. It releases nothing
+  while the synchronized core reset or request is 1. When it sees the request
+  and no TLP is being sent, it clears both read pointers and raises the
+  acknowledge, and it drops the acknowledge when the request falls.
+- The PCIe side ignores the write pointers except in its run state, so the
+  pointer jump at the clear is never read as data.
+
+Write path
+----------
+
+The core write pipeline has four stages: I0, D, L and W.
+
+- I0 registers the ports. A two-entry skid buffer behind it holds the
+  packets that arrive while ``ing_ready`` falls.
+- D classifies the packet, looks up the stream's current epoch and computes
+  the epoch bypass select, which is 1 when L holds a barrier of the same
+  stream (or, in B0 pair mode, of the same pair). Configuration packets are
+  executed in D.
+- L is the loop. It compares the write with every entry, merges or
+  allocates, picks the victim, runs the close port, and updates the table,
+  all in one cycle.
+- W writes the data into the line buffer at the slot from L with the dword
+  enables as write masks, and writes the mask SRAM for the line that the close
+  port appended or the pending write that L created.
+
+The loop. The address is registered in D with one copy per group of eight
+entries, so the broadcast is a short buffer tree. An entry matches when it is
+open (not closing), and its line address, stream and epoch equal the
+write's. The victim is the oldest valid entry, read from a registered 32 x 32
+age matrix, so it is ready before the compare ends. Hit reduction, allocate
+select and entry write enables are one-hot. The first RTL is simply correct.
+Every later restructuring of the loop keeps the testbench's port trace
+identical cycle for cycle, and its slack is recorded in the run records. We
+keep 30 ps of loop slack at the slow corner for B0.
+
+The D and L data registers (512 data bits, dword and byte enables) are
+clock-gated with the pipeline advance as enable. That enable comes from the
+loop, so the clock-gating check is reported with the loop paths.
+
+Entries. Each entry holds a state (free, open, closing), line address (58
+bits), stream, epoch (1 bit), valid mask, slot, a touched bit for the idle
+close, and a before-pending bit.
+
+Epochs. Each stream has a one-bit epoch. A barrier in L flips it. The
+stream's open lines of the old epoch are marked closing in the next cycle,
+from the registered barrier stream, which keeps the barrier's stream compare
+out of the loop; in that cycle only the epoch compare keeps a new write from
+merging into them. One bit is enough, because a second barrier of a stream
+waits until the first has been appended, and by then no line of the older
+epoch remains.
+
+Close port. The close port appends at most one line or pending write a cycle
+to its closed list.
+
+- A pending write is held in ``order_control``, one register per closed
+  list, with its slot and kind. In the cycle after it is created, every entry
+  of its list that is closing (stale lines included) gets its before-pending
+  bit. The pending write is ready once that marking is done and no entry of
+  its list has the bit.
+- An entry of a list whose pending write is full and whose before-pending bit
+  is 0 is held: it is not appended until the pending write is.
+- Of the closing entries that are not held, the oldest (allocation order,
+  from the age matrix) is the line candidate. Within a list this appends
+  lines in allocation order, whatever their reason for closing, and no
+  reason class can starve another.
+- A miss with no free entry needs the victim appended in the same cycle: the
+  victim is the oldest entry, so it is the line candidate if it is closing;
+  if it is open, it is closed by eviction and becomes the candidate. If it is
+  held, the miss waits.
+- When a ready pending write and a line candidate compete, they alternate:
+  the class that lost the previous contest wins. Among pending writes, lists
+  are served round robin. A miss whose eviction loses waits one cycle.
+- In a cycle in which L creates a pending write, the close port appends
+  nothing, because the pending write's mask takes the mask SRAM's write port
+  in W.
+- An empty barrier takes no slot and never takes the close port: its pending
+  register clears as soon as it would be ready.
+
+Slots. ``slot_pool`` keeps a 64-bit free map and offers the two lowest free
+slots from registers, so L takes a slot without a priority encoder in the
+loop. A slot is taken by a new line or a pending write and freed by the
+drain when the header of the last TLP that uses it has been pushed.
+
+Drain
+-----
+
+``closed_lists`` stores, per slot, the line address, the kind (line,
+barrier, partial), both byte enables, stream bit 0, the valid bits of dwords
+0 and 15, the next slot, and whether the slot continues its predecessor
+(computed at append from the tail's attributes). Each list has head and tail
+pointers. A line becomes eligible for the drain two cycles after its append,
+when its last data write and its mask write have landed.
+
+``drain_scheduler`` picks a list round robin at a TLP boundary and then forms
+one piece per cycle (a piece is one TLP's share of one line):
+
+1. read the head slot's mask and data from the SRAMs;
+2. from the mask and the position in the line, form the piece (a run of
+   valid dwords), mask the other lanes to 0 and write the beat into the data
+   FIFO; accumulate length and byte enables;
+3. if the run ends at dword 15 and the next line is eligible and continues
+   it, go on with the next line in the same TLP; otherwise push the header
+   after the last beat;
+4. free every slot whose last piece is in the TLP when its header is pushed.
+
+The drain stalls while the data FIFO has no free entry, and starts a TLP only
+when the header FIFO has a free entry.
+
+Egress
+------
+
+The data FIFO has 64 entries of 512 bits (eight SRAMs) and the header FIFO 64
+entries of 128 bits (two SRAMs), written on ``clk_core`` and read on
+``clk_pcie``. Each has a 7-bit Gray write pointer and read pointer, crossing
+through ``sync_cell`` pairs. ``egress_port`` prefetches the next header,
+computes its beat count and data credits, and releases it when the header is
+visible, all its beats are visible through the data pointer, and the credit
+counts suffice. It reads the beats one per cycle into the output registers and
+may start the next TLP in the cycle after the last beat.
+
+Sizes and margins
+-----------------
+
+- Flops: about 3,100 in the write pipeline, 3,400 in the table, 4,800 in the
+  closed lists, 1,150 in ``rx_pass`` and 900 on the PCIe side of the egress,
+  about 14,900 in all, of which about 2,100 on ``clk_pcie``. With chains of at
+  most 600 flops this gives 26 core chains and 6 PCIe chains, 32 in all.
+- SRAM timing. Clock to output is 218 ps in the only (typical) view, 240 ps
+  with the 10% derate that a typical-only view takes. Setup and hold are
+  50 ps. The lane path from a line-buffer SRAM through the lane mask into the
+  data FIFO SRAM then has about 750 ps at the slow corner for 64 wires and one
+  AND, so lane ``k`` of both arrays sit at the same height.
+- Port budgets. Ingress inputs arrive 500 ps after the clock, leaving 576 ps
+  to the I0 registers after 35 ps of uncertainty, and the outputs leave from
+  registers. The pass-through has 450 ps in and 400 ps out of 1,000 ps, so its
+  flops sit within 10 um of their pins.
+
+Floorplan
+---------
+
+The core is a rectangle whose west and east edges are 1.4 times its north and
+south edges, at 52% starting utilization. From about 8,000 um2 of cells and
+4,450 um2 of macros, that is about 131 um wide and 183 um tall; the first
+synthesis count fixes it. The data flow runs west to east.
+
+::
+
+                     north: clocks, resets, scan
+   +-----------------------------------------------------------------+
+ W | I0  | line_table |  LB    | drain, closed  | FIFO   | egress_port| E
+ i | cfg | (loop)     |  cols  | lists          | cols   | out regs   | g
+ n |     | W stage    |  (2)   |                | (2)    |            | r
+ g |-----------------------------------------------------------------|
+ r | rxd stage 1 fence | pass-through wires on M6 above | rxd stage 2  | r
+ x |                   | macros and logic               | fence        | x
+   +-----------------------------------------------------------------+
+                                 south
+
+- The nine line-buffer SRAMs stand in two columns west of the centre, the
+  ten FIFO SRAMs in two columns east of it. Lane ``k`` of the line buffer is
+  at the height of lane ``k`` of the data FIFO. SRAM pins face the logic that
+  they serve, and columns are flush with the core edge or keep 10 um channels.
+- ``line_table`` sits next to the ingress address pins in the north-west,
+  away from the ``rxd_`` band.
+- Ingress pins and ``rxd_in`` are on the west edge, egress, credits and
+  ``rxd_out`` on the east edge, in two bands: the ingress or egress band to
+  the north, ``rxd_`` to the south, on M4 and M6. Clocks, resets and scan are
+  on the north edge.
+- The ``rxd_`` flops are fenced within about 10 um of their pins. Their wires
+  cross on M6 and M7, which the macros leave free.
+- Signals use M1 to M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+M1 and M2 rails, sparse M5, M6 and M7 straps, dense M8 and M9 for power
+only, with the block's supply pins on M9. The SRAMs' M4 supply pins are
+joined by macro grids on M5. Static IR drop stays within 3% per rail, with
+1.5 mW per SRAM.
+
+Clock tree and scan
+-------------------
+
+Both clocks enter on the north edge. The SRAM clock pins are taken off the
+clock nets before clock tree synthesis and joined to the register tree
+afterwards, each through its own buffer attached at leaf depth, so the macros
+form no separate early tree and leaves stay within the 60 ps clock slew
+limit. Clock gates (``clock_gate``, the ICG) serve the D and L data
+registers and the slot attribute array.
+
+Scan is mux-D with SDFH flops, swapped after the floorplan and stitched by
+location after the first global placement. SDFH has only QN, so chains
+invert. Chains never mix clocks, no chain ends on a synchronizer's first
+stage, and ``scan_en`` has its own buffer tree and drives the clock gates'
+test enable.
+
+B0 provisions
+-------------
+
+B0 adds a configuration bit that makes a barrier on either stream of an
+even/odd pair close both streams' lines and advance both epochs, with one
+closed list and one pending register shared by the pair. A0 prepares for it:
+
+- Every vector indexed by the barrier's stream (epoch update, stale marking,
+  pending and list index, append hold) comes from one stream predecode whose
+  two bit-0 lines are kept through synthesis. B0 forces both lines in pair
+  mode.
+- The epoch bypass select is computed in D and registered, so the pair term
+  lands outside the loop.
+- Each slot stores stream bit 0, and the continue test compares it, so lines
+  of two streams sharing a list in pair mode are never packed into one TLP.
+- Spare gates stand around ``line_table``, ``order_control`` and
+  ``closed_lists``, and leaf buffers near the configuration registers keep
+  free fanout for the new flop.
