@@ -317,14 +317,16 @@ Drain and TLP forming
 ---------------------
 
 The drain serves the 32 closed lists round robin and forms one TLP at a time.
+It moves to another list only where a TLP ends at the end of a line, so the
+TLPs of a line split at holes follow each other.
 
 - A TLP starts at the first valid dword of the head line at or after the
   drain's position in that line.
 - A TLP covers contiguous dwords only. It ends at a dword hole, at the end
   of a block, at the end of a barrier or partial write's line, or where the
   next line of the list does not continue it.
-- The next line of the list continues a TLP when it was queued before the
-  drain reached the end of the current line, it is a line of the same
+- The next line of the list continues a TLP when it had been appended
+  before the drain began reading the current line, it is a line of the same
   stream with the next line address in the same block, both lines are
   ordinary (not barrier or partial writes), the current line's dword 15 and
   the next line's dword 0 are valid.

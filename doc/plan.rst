@@ -201,6 +201,24 @@ to its closed list.
 - An empty barrier takes no slot and never takes the close port: its pending
   register clears as soon as it would be ready.
 
+Timing of the close port, as the model check settled it:
+
+- Before-pending marking covers the entries of the list that are closing at
+  the start of the marking cycle and the stale lines marked in it. Lines
+  that L closes in that cycle (full, idle, eviction) are not marked and are
+  held. A line that the idle tick closes in the cycle of the partial write
+  counts as closed before it.
+- The hold starts in the cycle after the pending write is created, so no
+  line of that list is appended in the marking cycle. A pending write is
+  ready at the earliest in the cycle after its last marked line is appended.
+- An empty barrier also leaves the close port idle in the cycle in which it
+  is created.
+- A miss whose eviction loses the contest leaves the victim open and evicts
+  in the next cycle. A miss with no free slot stalls before it evicts, and a
+  miss whose victim is held waits without evicting.
+- The contest preference flips only in a cycle in which a ready pending
+  write and a line candidate both compete.
+
 Slots. ``slot_pool`` keeps a 64-bit free map and offers the two lowest free
 slots from registers, so L takes a slot without a priority encoder in the
 loop. A slot is taken by a new line or a pending write and freed by the
@@ -228,8 +246,10 @@ one piece per cycle (a piece is one TLP's share of one line):
    after the last beat;
 4. free every slot whose last piece is in the TLP when its header is pushed.
 
-The drain stalls while the data FIFO has no free entry, and starts a TLP only
-when the header FIFO has a free entry.
+The drain stalls while the data FIFO has fewer than three free entries,
+since its room flag lags by one edge and two beats are in flight. The header
+FIFO needs no room check. Every header that has not been released has at
+least one beat in the 64-entry data FIFO, so at most 64 headers wait.
 
 Egress
 ------
@@ -337,3 +357,60 @@ closed list and one pending register shared by the pair. A0 prepares for it:
 - Spare gates stand around ``line_table``, ``order_control`` and
   ``closed_lists``, and leaf buffers near the configuration registers keep
   free fanout for the new flop.
+
+Model check
+-----------
+
+The ordering protocol and the L stage were model-checked in Murphi before
+``line_table`` and ``order_control`` were written (``make model``, outside
+CI). Both models use two streams that form one B0 pair, two adjacent lines of
+one block, two entries and four slots, and run with the pair bit both ways.
+They check slot ownership, per-stream data order (a version per line, which
+is stricter than per dword), barrier and partial-write order, and deadlock.
+Every review case that they can reach is a cover property, so a run that
+never reaches it fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 20 15 33
+
+   * - model
+     - pair bit
+     - states
+     - time (4 threads)
+     - result
+   * - messages
+     - 0
+     - 1,234,890
+     - 71 s
+     - pass
+   * - messages
+     - 1
+     - 701,078
+     - 32 s
+     - pass
+   * - lstage
+     - 0
+     - 645,920
+     - 215 s
+     - pass
+   * - lstage
+     - 1
+     - 115,140
+     - 35 s
+     - pass
+
+Neither model found a violation, so no counterexample became a test. Each
+check was seen to fail on a broken copy (line append without the hold, and a
+merge into a closing line). The close-port timing rules above are the
+decisions that the L-stage model had to make. The models leave out:
+
+- piece forming, so a line with holes and the slot release with its last
+  piece's header are checked only by the testbench;
+- a cycle bound on a pending barrier under eviction traffic (the wait
+  counters exist but make the run exceed five minutes), so only the
+  deadlock check covers it and the testbench measures the bound;
+- in ``lstage``, ten of the 24 packet kinds (stream 1 never holds a
+  pending write with a slot);
+- the skid buffer, the eligibility delay, configuration packets, resets and
+  the egress.
