@@ -474,7 +474,8 @@ reset and are cleared by a core-domain reset.
      - bits 31:0, TLPs formed by the drain, wraps
 
 A counter counts an event in the cycle in which the write is processed, so a
-read returns every event of the packets accepted before it. ``TLPS_OUT``
+read returns every event of the packets accepted before it. Packets that a
+flush drops before they are processed are not counted. ``TLPS_OUT``
 counts TLPs as the drain forms them, which runs independently of the
 ingress.
 
@@ -519,6 +520,10 @@ a TLP. Because the FIFO contents are lost, the core side drops every
 buffered write (open lines, closed lists, pending writes and the write
 pipeline), keeps its configuration and counters, and holds ``ing_ready`` at
 0 until the FIFOs have been cleared after the PCIe domain has left reset.
+The flush empties the write pipeline whole, so a configuration packet still
+in it is dropped too, and a read response that is waiting on
+``ing_rd_valid`` is withdrawn. Software reissues such an access after a
+PCIe reset.
 Nothing issued after the reset was accepted before it, so a later write or
 barrier of a stream never issues after an earlier write was lost.
 

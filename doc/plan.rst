@@ -139,11 +139,11 @@ The core write pipeline has four stages: I0, D, L and W.
   packets that arrive while ``ing_ready`` falls.
 - D classifies the packet, looks up the stream's current epoch and computes
   the epoch bypass select, which is 1 when L holds a barrier of the same
-  stream (or, in B0 pair mode, of the same pair). Configuration packets are
-  executed in D.
+  stream (or, in B0 pair mode, of the same pair).
 - L is the loop. It compares the write with every entry, merges or
   allocates, picks the victim, runs the close port, and updates the table,
-  all in one cycle.
+  all in one cycle. Configuration packets execute in L too, so a read sees
+  the events of every packet ahead of it.
 - W writes the data into the line buffer at the slot from L with the dword
   enables as write masks, and writes the mask SRAM for the line that the close
   port appended or the pending write that L created.
