@@ -1,0 +1,60 @@
+export DESIGN_NAME     = estevan_wce
+export DESIGN_NICKNAME = estevan_wce
+export PLATFORM        = asap7
+
+# SOURCES
+# The netlist comes from our own synthesis step, which the top Makefile runs.
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/estevan_wce.v
+export SDC_FILE            = constraints/flow.sdc
+export FLOW_SDC            = constraints/flow.sdc
+export NUM_CORES           = 8
+
+# LIBRARIES
+# RVT comes first, so that it gives the flops and the clock buffers.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SRAM_LEF     = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export SRAM_LIB     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS += $(SRAM_LEF)
+export ADDITIONAL_LIBS += $(SRAM_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export GDS_ALLOW_EMPTY = fake.*
+
+# DFFHQx4 has no scan twin, and the platform's list would replace ours.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# FLOORPLAN
+# From the first full synthesis (51,621 cells, 8,320 um2) and 4,448 um2 of SRAMs
+# at 52% utilization, with the west and east edges 1.4 times the north and
+# south edges: 2,452 sites by 687 rows.
+export CORE_AREA = 2.16 2.16 134.568 187.65
+export DIE_AREA  = 0 0 136.728 189.81
+export PRE_FLOORPLAN_TCL    = flow/keep.tcl
+export FOOTPRINT_TCL        = flow/pins.tcl
+export POST_FLOORPLAN_TCL   = flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = flow/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/fences.tcl
+export PDN_TCL              = flow/pdn.tcl
+export MACRO_PLACE_HALO     = 2 2
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 2.16
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# PLACEMENT
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
+export OR_SEED                = 1
+
+# CLOCK TREE AND REPAIR
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+export PRE_FINAL_REPORT_TCL   = flow/layer_rc.tcl

@@ -1,0 +1,61 @@
+source $::env(VARS_TCL)
+set ::env(SCRIPTS_DIR) $::env(FLOW_HOME)/scripts
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+read_def $::env(CHECK_DEF)
+read_sdc $::env(CHECK_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# SLACK BY CLOCK
+foreach clock {clk_core clk_pcie} {
+    set worst 1e30
+    set total 0.0
+    set failing 0
+    foreach pin [all_registers -clock $clock -data_pins] {
+        set slack [get_property $pin slack_max]
+        if {$slack < $worst} { set worst $slack }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    puts [format "SLACK %s setup at registers: worst %.1f ps, total %.1f ps over %d endpoints" $clock $worst $total $failing]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+
+# WORST PATHS
+report_checks -path_delay max -scenes slow -group_path_count 5 -format end
+report_checks -path_delay max -scenes slow -group_path_count 1 -fields {fanout capacitance slew}
+
+# THE LOOP
+# Paths that start and end inside line_table, with the clock-gating checks whose
+# enable comes from the loop.
+set loop_registers [get_cells -quiet -filter "is_sequential == 1" *line_table*]
+if {[llength $loop_registers]} {
+    report_checks -path_delay max -scenes slow -from $loop_registers -to $loop_registers -group_path_count 3 -format end
+    report_checks -path_delay max -scenes slow -from $loop_registers -to $loop_registers
+    puts [format "SLACK loop: %.1f ps" [get_property [lindex [find_timing_paths -path_delay max -from $loop_registers -to $loop_registers] 0] slack]]
+} else {
+    puts "SLACK loop: no line_table registers"
+}
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+report_checks -path_delay max -scenes slow -to [get_pins -of_objects $gates -filter "name == ENA"] -group_path_count 3 -format end
+
+# THRESHOLD MIX
+set counts [dict create R 0 L 0 SL 0]
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master]} continue
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
+        dict incr counts $flavour
+    }
+}
+set total [expr {[dict get $counts R] + [dict get $counts L] + [dict get $counts SL]}]
+puts [format "THRESHOLDS RVT %d LVT %d SLVT %d, LVT and SLVT %.1f%%" [dict get $counts R] [dict get $counts L] [dict get $counts SL] \
+    [expr {100.0 * ([dict get $counts L] + [dict get $counts SL]) / $total}]]
