@@ -179,7 +179,8 @@ Ports
      - scan chain outputs
 
 ``egr_hdr`` is defined only in a cycle with ``egr_sop`` and ``egr_data``
-only in a cycle with ``egr_valid``. The scan ports carry no function in
+only in a cycle with ``egr_valid``. ``egr_sop`` and ``egr_eop`` are 0 whenever
+``egr_valid`` is 0. The scan ports carry no function in
 functional mode. The RTL ties ``scan_out`` low and the chains are stitched in
 the layout. Chains 0 to 25 hold ``clk_core`` flops and chains 26 to 31
 ``clk_pcie`` flops.
@@ -425,7 +426,8 @@ Registers are 64 bits wide at 8-byte aligned offsets. A configuration write
 writes the whole register from ``ing_data[63:0]``; ``ing_dw_en`` and the byte
 enables are ignored. Reserved bits read 0. An access to an offset not listed
 here sets ``ERR_STATUS.BAD_ADDR``; a write to it is ignored and a read
-returns 0. Registers and counters keep their values through a PCIe-domain
+returns 0. Writes to ``CTRL`` and to the read-only registers are ignored.
+Registers and counters keep their values through a PCIe-domain
 reset and are cleared by a core-domain reset.
 
 .. list-table::
