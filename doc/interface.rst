@@ -332,7 +332,8 @@ TLPs of a line split at holes follow each other.
   ordinary (not barrier or partial writes), the current line's dword 15 and
   the next line's dword 0 are valid.
 - A line with holes is split at them into several TLPs, in address order.
-- Barrier and partial writes are never packed with other lines.
+- Barrier and partial writes are never packed with other lines, and lines on
+  either side of an empty barrier never share a TLP.
 
 Packing is opportunistic: whether two continuing lines are packed depends on
 whether the second was queued in time, so a checker must accept either form.

@@ -199,7 +199,9 @@ to its closed list.
   nothing, because the pending write's mask takes the mask SRAM's write port
   in W.
 - An empty barrier takes no slot and never takes the close port: its pending
-  register clears as soon as it would be ready.
+  register clears as soon as it would be ready. It then sets a fence flag on
+  its closed list, so the next line appended there does not continue the
+  tail and no TLP spans the barrier.
 
 Timing of the close port, as the model check settled it:
 

@@ -568,6 +568,19 @@ package wce_model_pkg;
         end
       end
 
+      // a TLP never spans a barrier of its stream, empty ones included
+      begin
+        int tlp_low = 32'h7FFFFFFF, tlp_high = -1;
+        for (int n = 0; n < length; n++)
+          if (found[n]) begin
+            if (source[n] < tlp_low) tlp_low = source[n];
+            if (source[n] > tlp_high) tlp_high = source[n];
+          end
+        foreach (barriers[stream][i])
+          if (barriers[stream][i] > tlp_low && barriers[stream][i] < tlp_high)
+            fail($sformatf("%s packs writes %0d and %0d across barrier %0d", tag, tlp_low, tlp_high, barriers[stream][i]));
+      end
+
       prune(stream);
     endfunction
 

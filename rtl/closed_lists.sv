@@ -19,6 +19,7 @@ module closed_lists (
   input  logic [5:0]    app_slot,
   input  logic          app_dw0,
   input  logic          app_dw15,
+  input  logic [31:0]   fence,              // empty barrier cleared, by list
 
   // DRAIN
   output logic [31:0]   list_ready,         // list holds at least one slot
@@ -85,6 +86,7 @@ module closed_lists (
   // The write path clears dw0 and dw15 for barrier and partial writes, so the
   // two valid bits also cover the test that both slots are ordinary lines.
   logic [5:0]  tail_slot;
+  logic [31:0] tail_fenced;                 // an empty barrier stands after the tail
   logic        tail_ready;
   logic        attr_bypass;
   logic [57:0] new_line;
@@ -104,7 +106,7 @@ module closed_lists (
 
   assign same_block = new_line[57:2] == tail_line[57:2];
   assign next_in_block = tail_line[1:0] != 2'd3 && new_line[1:0] == tail_line[1:0] + 2'd1;
-  assign continues = tail_ready && slot_dw15[tail_slot] && app_dw0
+  assign continues = tail_ready && !tail_fenced[app_list] && slot_dw15[tail_slot] && app_dw0
                   && slot_stream0[tail_slot] == new_stream0 && same_block && next_in_block;
 
   always_ff @(posedge clk) begin
@@ -151,6 +153,13 @@ module closed_lists (
 
       if (append_here)
         tail[l] <= app_slot;
+
+      if (clear)
+        tail_fenced[l] <= 1'b0;
+      else if (fence[l])
+        tail_fenced[l] <= 1'b1;
+      else if (append_here)
+        tail_fenced[l] <= 1'b0;
     end
 
     assign list_head[6*l +: 6] = head[l];

@@ -102,6 +102,7 @@ module estevan_wce (
   logic [5:0]    app_slot;
   logic          app_dw0;
   logic          app_dw15;
+  logic [31:0]   fence;
   logic          data_wr_valid;
   logic [5:0]    data_wr_slot;
   logic [15:0]   data_wr_dw_en;
@@ -152,6 +153,7 @@ module estevan_wce (
     .mask_wr_valid (mask_wr_valid),
     .mask_wr_slot  (mask_wr_slot),
     .mask_wr_mask  (mask_wr_mask),
+    .fence         (fence),
     .slot_free     (slot_free),
     .tlp_formed    (tlp_formed)
   );
@@ -211,6 +213,7 @@ module estevan_wce (
     .app_slot       (app_slot),
     .app_dw0        (app_dw0),
     .app_dw15       (app_dw15),
+    .fence          (fence),
     .list_ready     (list_ready),
     .list_head      (list_head),
     .slot_continued (slot_continued),

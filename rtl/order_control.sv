@@ -34,7 +34,8 @@ module order_control #(
   input  logic                  line_append_before_pending,
   output logic                  pending_append,
   output logic [4:0]            pending_append_list,
-  output logic [5:0]            pending_append_slot
+  output logic [5:0]            pending_append_slot,
+  output logic [31:0]           fence                 // an empty barrier cleared, by list
 );
 
   // STREAM PREDECODE
@@ -226,6 +227,16 @@ module order_control #(
       pending_turn <= 1'b0;
     else if (pending_wants & line_wants)
       pending_turn <= ~pending_turn;
+  end
+
+  // EMPTY BARRIER FENCE
+  // An empty barrier has no list entry, so the closed list is told where it
+  // stood. Lines on either side of it must never share a TLP.
+  always_ff @(posedge clk) begin
+    if (clear)
+      fence <= '0;
+    else
+      fence <= empty_done;
   end
 
 endmodule

@@ -45,6 +45,8 @@ module write_path #(
   output logic [5:0]   mask_wr_slot,
   output logic [15:0]  mask_wr_mask,
 
+  output logic [31:0]  fence,
+
   input  logic [63:0]  slot_free,
   input  logic         tlp_formed
 );
@@ -269,7 +271,8 @@ module write_path #(
     .line_append_before_pending (line_append_before_pending),
     .pending_append             (pending_append),
     .pending_append_list        (pending_append_list),
-    .pending_append_slot        (pending_append_slot)
+    .pending_append_slot        (pending_append_slot),
+    .fence                      (fence)
   );
 
   // PACKET DONE

@@ -1034,6 +1034,17 @@ module estevan_wce_tb;
     wait_core(100);
     credit_mode = CREDIT_PROMPT;
     wait_core(200);
+    // continuing lines on either side of an empty barrier, queued behind a full FIFO
+    credit_mode = CREDIT_NONE;
+    for (int i = 0; i < 104; i++) send_write(6, block_line(upper, 90 + i / 4, i % 4), 16'hFFFF);
+    send_write(15, block_line(upper, 120, 0), 16'hFFFF);
+    send(write_packet(15, block_line(upper, 121, 0), 16'h0000, 4'hF, 4'hF, 1));
+    send_write(15, block_line(upper, 120, 1), 16'hFFFF);
+    send_write(15, block_line(upper, 120, 2), 16'hFFFF);
+    wait_sent();
+    wait_core(100);
+    credit_mode = CREDIT_PROMPT;
+    wait_core(400);
     // dword 15 and dword 0 across lines and across a block end
     for (int i = 0; i < 8; i++) send_write(9, block_line(upper, 40 + i / 4, i % 4), 16'h8001);
     // neighbours of different streams
