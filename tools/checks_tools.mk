@@ -1,0 +1,8 @@
+# SIMULATOR OF THE PROJECT'S OWN CHECKS
+# The scan shift and X checks call the hook below, which holds the simulator's
+# command line. Both run in four states and start from X.
+CHECK_SIMULATOR ?= $(CURDIR)/tools/simulate.sh
+SIMULATOR       ?= poppy
+CHECK_THREADS   ?= 4
+CHECK_SEED      ?= 1
+export CHECK_SIMULATOR SIMULATOR CHECK_THREADS CHECK_SEED
