@@ -775,9 +775,8 @@ module estevan_wce_tb;
 
   task automatic test_sameline();
     bit [57:0] lines[8];
-    config_write(REG_IDLE_LIMIT, 16'hFFFF);
-    wait_sent();
-    wait_core(20);
+    // writes right behind a line that is full when allocated open a new line
+    entry_sweep(0, 16'hFFFF);
     for (int i = 0; i < 8; i++) lines[i] = block_line(rng_test.word(), 40 + i / 4, i % 4);
     // merge, full close, and a write right behind the full close
     send_write(1, lines[0], 16'h00FF);
@@ -888,6 +887,10 @@ module estevan_wce_tb;
     config_read(REG_ERR_STATUS);
     wait_sent();
     murphi_recipes();
+
+    // a partial or barrier write right behind a full line of its stream issues after it
+    entry_sweep(1, 16'h40);
+    entry_sweep(2, 16'h40);
   endtask
 
   // Directed recipes from the protocol model check.
@@ -997,24 +1000,78 @@ module estevan_wce_tb;
                            capacity_before, capacity_after));
   endtask
 
-  // Whole lines the block takes with no credits: FIFO entries, slots and the pipeline.
-  task automatic capacity_probe(output int taken);
-    int start_id;
-    int still;
-    bit [31:0] upper = 32'h3F3F_0000 + rng_test.below(1000);
-    drain();
-    credit_mode = CREDIT_NONE;
+  // A line that is full when allocated, with a packet of its stream right behind it, in every entry in turn.
+  // Open lines of stream 30 hold the entries below it.
+  task automatic entry_sweep(int follower, bit [15:0] restore);
+    bit [31:0] upper = 32'h6E6E_0000 + 32'(follower * 4);
+    bit [15:0] filler_mask = 16'h0010;
+    config_write(REG_IDLE_LIMIT, 16'hFFFF);
+    wait_sent();
     wait_core(20);
-    start_id = model.next_id;
-    for (int i = 0; i < 300; i++) send_write(11, block_line(upper, i, 0), 16'hFFFF);
-    still = 0;
+    for (int entry = 0; entry < 32; entry++) begin
+      bit [57:0] x = block_line(upper, entry, 0);
+      bit [57:0] y = block_line(upper, entry, 1);
+
+      // Entry 31 is reached only with every other entry taken, so the oldest filler closes right before it
+      // to leave an entry for the line behind without an eviction.
+      if (entry == 31) send_write(30, block_line(upper + 1, 0, 0), ~filler_mask);
+      send_write(1, x, 16'hFFFF);
+      case (follower)
+        0: begin
+          send_write(1, x, 16'h0001);
+          send_write(1, x, 16'hFFFE);
+        end
+        1: send(write_packet(1, y, 16'h0006, 4'h3, 4'hC));
+        default: send(write_packet(1, y, 16'h0180, 4'hF, 4'hF, 1));
+      endcase
+      send_write(30, block_line(upper + 1, entry, 0), filler_mask, 12);
+    end
+    send(write_packet(30, block_line(upper + 1, 0, 0), 0, 4'hF, 4'hF, 1, 12));
+    drain_all(restore);
+  endtask
+
+  // ingress quiet for 300 cycles
+  task automatic wait_stalled();
+    int still = 0;
     while (still < 300 && ingress_queue.size() > 0) begin
       int seen = model.next_id;
       @(core_tick);
       still = (model.next_id == seen) ? still + 1 : 0;
     end
+  endtask
+
+  // Whole lines the block takes with no credits: FIFO entries, slots and the pipeline.
+  task automatic capacity_probe(output int taken);
+    int start_id;
+    int credited;
+    int expected;
+    bit [31:0] upper = 32'h3F3F_0000 + rng_test.below(1000);
+    drain();
+    credit_mode = CREDIT_NONE;
+    wait_core(20);
+    credited = credit_header;
+    if (credit_data / 4 < credited) credited = credit_data / 4;
+    start_id = model.next_id;
+    for (int i = 0; i < 300; i++) send_write(11, block_line(upper, i, 0), 16'hFFFF);
+    wait_stalled();
     taken = model.next_id - start_id;
     $display("capacity without credits: %0d lines", taken);
+    // Past the TLPs that the held credits release, the one-line TLPs fill the 64-entry data FIFO and the closed
+    // lines hold all 64 slots. The write that waits for a slot in L then holds one packet each in D and I0, and
+    // the skid buffer takes the one accepted while ing_ready falls.
+    expected = credited + 64 + 64 + 4;
+    if (taken != expected)
+      model.fail($sformatf("capacity probe: the block took %0d whole lines without credits, expected %0d", taken, expected));
+
+    // Slots are taken lowest first and none was freed after the FIFO filled, so the oldest 54 closed lines hold
+    // slots 0 to 53. Credits for 54 more TLPs free exactly those, and slot 53 is then the only free slot when the
+    // last write takes it.
+    credit_mode = CREDIT_SCRIPT;
+    for (int i = 0; i < 54; i++) credit_script.push_back({1'b1, 5'd4});
+    wait_stalled();
+    if (model.next_id - start_id - taken != 54)
+      model.fail($sformatf("capacity probe: 54 TLPs freed 54 slots and the block took %0d more lines",
+                           model.next_id - start_id - taken));
     credit_mode = CREDIT_PROMPT;
     drain();
   endtask
