@@ -257,7 +257,7 @@ cause arises, and the packets accepted in between are held inside the block.
 Write combining
 ---------------
 
-The open-line table holds ``OPEN_LINES`` (32) entries. Each has a line
+The open-line table holds ``OPEN_LINES`` (24) entries. Each has a line
 address, a stream, an epoch, a 16-bit valid mask, a slot and an age.
 
 - A combinable write hits an open entry with the same line address, stream

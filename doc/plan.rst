@@ -92,7 +92,12 @@ Units
 
 The sizes are for ``OPEN_LINES`` = 32 and the platform's cell set without its
 ``xp`` cells. The first synthesis sets the final value of ``OPEN_LINES``
-within 24 to 48 and the outline.
+within 24 to 48 and the outline. At 32 it gave 51,621 cells (16,098
+registers), which placed as about 59,000 cells without taps, well over the
+49,000 planned. The QN-only scan flops alone add an inverter to most of the
+16,000 registers. We therefore set ``OPEN_LINES`` to 24, the value nearest
+to the plan, which synthesizes to 46,783 cells. Only the combining window
+moves with it.
 
 Clocks and resets
 -----------------

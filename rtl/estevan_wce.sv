@@ -1,5 +1,7 @@
 // Posted write-combining and ordering engine of the PCIe host interface.
-module estevan_wce (
+module estevan_wce #(
+  parameter int OPEN_LINES = 24              // open-line entries, 24 to 48
+) (
   input  logic         clk_core,
   input  logic         clk_pcie,
   input  logic         rst_core_n,
@@ -114,7 +116,7 @@ module estevan_wce (
   logic          tlp_formed;
 
   write_path #(
-    .OPEN_LINES (32)
+    .OPEN_LINES (OPEN_LINES)
   ) u_write_path (
     .clk           (clk_core),
     .cfg_rst       (core_rst),

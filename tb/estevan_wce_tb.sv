@@ -56,6 +56,7 @@ module estevan_wce_tb;
 
   string        test_name = "random";
   int           seed = 1;
+  localparam int ENTRIES = 24;               // open-line table size
   bit           trace = 0;
   bit           shared = 0;
   real          core_period = 1.111;
@@ -916,11 +917,11 @@ module estevan_wce_tb;
       longint start_count = sop_count_by_stream[29];
       int latency;
       int barrier_id;
-      for (int i = 0; i < 32; i++) send_write(0, block_line(upper + 1, 100 * kind + i, 0), 16'h0001);
+      for (int i = 0; i < ENTRIES; i++) send_write(0, block_line(upper + 1, 100 * kind + i, 0), 16'h0001);
       if (kind == 1) send(write_packet(29, block_line(upper + 2, 0, 0), 0, 4'hF, 4'hF, 1));
       barrier_id = model.next_id + ingress_queue.size();
       send(write_packet(29, block_line(upper + 2, kind, 0), 16'h0300, 4'hF, 4'hF, 1));
-      for (int i = 32; i < 40; i++) send_write(0, block_line(upper + 1, 100 * kind + i, 0), 16'h0001);
+      for (int i = ENTRIES; i < 40; i++) send_write(0, block_line(upper + 1, 100 * kind + i, 0), 16'h0001);
       while (model.next_id <= barrier_id) @(core_tick);
       accepted = $realtime;
       for (int i = 40; i < 100; i++) begin
@@ -1008,13 +1009,13 @@ module estevan_wce_tb;
     config_write(REG_IDLE_LIMIT, 16'hFFFF);
     wait_sent();
     wait_core(20);
-    for (int entry = 0; entry < 32; entry++) begin
+    for (int entry = 0; entry < ENTRIES; entry++) begin
       bit [57:0] x = block_line(upper, entry, 0);
       bit [57:0] y = block_line(upper, entry, 1);
 
-      // Entry 31 is reached only with every other entry taken, so the oldest filler closes right before it
-      // to leave an entry for the line behind without an eviction.
-      if (entry == 31) send_write(30, block_line(upper + 1, 0, 0), ~filler_mask);
+      // The last entry is reached only with every other entry taken, so the oldest filler closes right before
+      // it to leave an entry for the line behind without an eviction.
+      if (entry == ENTRIES - 1) send_write(30, block_line(upper + 1, 0, 0), ~filler_mask);
       send_write(1, x, 16'hFFFF);
       case (follower)
         0: begin
@@ -1238,13 +1239,13 @@ module estevan_wce_tb;
     wait_sent();
     wait_core(30);
 
-    // counters with exact merges and evictions: 32 open lines, then ten more misses
+    // counters with exact merges and evictions: a full table, then ten more misses
     config_write(REG_IDLE_LIMIT, 16'hFFFF);
     wait_sent();
     drain();
     wait_core(20);
-    for (int i = 0; i < 32; i++) send_write(i % 8, block_line(32'h77, 500 + i, 0), 16'h0001 << (i % 4));
-    for (int i = 0; i < 32; i += 3) send_write(i % 8, block_line(32'h77, 500 + i, 0), 16'h0100);
+    for (int i = 0; i < ENTRIES; i++) send_write(i % 8, block_line(32'h77, 500 + i, 0), 16'h0001 << (i % 4));
+    for (int i = 0; i < ENTRIES; i += 3) send_write(i % 8, block_line(32'h77, 500 + i, 0), 16'h0100);
     for (int i = 0; i < 10; i++) send_write(8 + i, block_line(32'h77, 600 + i, 0), 16'h0010);
     send_write(8, block_line(32'h77, 600, 0), 16'h0020);
     wait_sent();
@@ -1471,7 +1472,7 @@ module estevan_wce_tb;
     credit_mode = CREDIT_PROMPT;
     wait_sent();
     wait_core(30);
-    model.expect_next_read = evictions + 400 - 32;
+    model.expect_next_read = evictions + 400 - ENTRIES;
     config_read(REG_EVICTIONS);
     drain_all();
   endtask
@@ -1521,7 +1522,7 @@ module estevan_wce_tb;
     if (worst > 100) model.fail($sformatf("R3: a barrier took %0d cycles to issue under evictions", worst));
     wait_sent();
     wait_core(30);
-    model.expect_next_read = evictions + 800 - 32;
+    model.expect_next_read = evictions + 800 - ENTRIES;
     config_read(REG_EVICTIONS);
     drain_all();
   endtask
