@@ -10,7 +10,10 @@ SRAM_LEF     := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES  := $(sort $(wildcard flow/*.tcl)) flow/config.mk
 
+.DEFAULT_GOAL := views
+
 include tools/tools.mk
+include checks.mk
 
 # STAGE STAMPS
 # A stage is redone when the content of its inputs changes, whatever their dates.
@@ -21,13 +24,24 @@ SYNTH_HASH     := $(call content_hash,$(RTL_FILES),$(RTL_FILES) $(CONSTRAINTS) t
 FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),$(FLOW_FILES) tools/tools.mk)
 PLACE_HASH     := $(call content_hash,$(FLOORPLAN_HASH),$(FLOW_FILES))
 EQUIV_HASH     := $(call content_hash,$(PLACE_HASH),tools/tools.mk)
+CTS_HASH       := $(call content_hash,$(PLACE_HASH),tools/tools.mk)
+ROUTE_HASH     := $(call content_hash,$(CTS_HASH),)
+FINAL_HASH     := $(call content_hash,$(ROUTE_HASH),scripts/threshold_share.py)
+GDS_HASH       := $(call content_hash,$(FINAL_HASH),)
+VIEWS_HASH     := $(call content_hash,$(FINAL_HASH),)
 
 SYNTH_STAMP     := $(BUILD_DIR)/stamps/synth.$(SYNTH_HASH)
 FLOORPLAN_STAMP := $(BUILD_DIR)/stamps/floorplan.$(FLOORPLAN_HASH)
 PLACE_STAMP     := $(BUILD_DIR)/stamps/place.$(PLACE_HASH)
 EQUIV_STAMP     := $(BUILD_DIR)/stamps/equiv.$(EQUIV_HASH)
+CTS_STAMP       := $(BUILD_DIR)/stamps/cts.$(CTS_HASH)
+ROUTE_STAMP     := $(BUILD_DIR)/stamps/route.$(ROUTE_HASH)
+FINAL_STAMP     := $(BUILD_DIR)/stamps/final.$(FINAL_HASH)
+GDS_STAMP       := $(BUILD_DIR)/stamps/gds.$(GDS_HASH)
+VIEWS_STAMP     := $(BUILD_DIR)/stamps/views.$(VIEWS_HASH)
 
 .PHONY: synth floorplan place equiv early check-floorplan ci-flow ci-signoff ci bench model clean
+.PHONY: cts route final gds views signoff
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -54,6 +68,58 @@ $(EQUIV_STAMP): | $(PLACE_STAMP)
 	$(equivalence)
 	touch $@
 
+# CLOCK TREE TO GDS
+# The clock check fails where a port register lies farther from its clock's
+# mean arrival than CLOCK_PORT_SKEW_PS at any corner, or a clock pin's slew at
+# the typical corner exceeds CLOCK_SLEW_PS. At most MAX_SLVT_PCT of the final
+# netlist's cells may be SLVT.
+CLOCK_PORT_SKEW_PS ?= 30
+CLOCK_SLEW_PS      ?= 60
+MAX_SLVT_PCT       ?= 25
+
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+final: $(FINAL_STAMP)
+gds: $(GDS_STAMP)
+views: $(VIEWS_STAMP)
+
+$(CTS_STAMP): | $(PLACE_STAMP)
+	rm -f $(BUILD_DIR)/stamps/cts.* $(BUILD_DIR)/stamps/route.* $(BUILD_DIR)/stamps/final.* $(BUILD_DIR)/stamps/gds.* $(BUILD_DIR)/stamps/views.*
+	$(cts)
+	touch $@
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	rm -f $(BUILD_DIR)/stamps/route.* $(BUILD_DIR)/stamps/final.* $(BUILD_DIR)/stamps/gds.* $(BUILD_DIR)/stamps/views.*
+	$(route)
+	touch $@
+
+$(FINAL_STAMP): | $(ROUTE_STAMP)
+	rm -f $(BUILD_DIR)/stamps/final.* $(BUILD_DIR)/stamps/gds.* $(BUILD_DIR)/stamps/views.*
+	$(final)
+	python3 scripts/threshold_share.py --self-test
+	python3 scripts/threshold_share.py --netlist $(BUILD_DIR)/final.v --max-slvt-pct $(MAX_SLVT_PCT)
+	touch $@
+
+$(GDS_STAMP): | $(FINAL_STAMP)
+	rm -f $(BUILD_DIR)/stamps/gds.*
+	$(gds)
+	QT_QPA_PLATFORM=offscreen VARS_TCL=$(PNR_OBJECTS)/vars.tcl PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_RESOLUTION=0.3 \
+	  PICTURE_FILE=doc/layout.png openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
+	  || { tail -5 $(BUILD_DIR)/picture.log; exit 1; }
+	touch $@
+
+$(VIEWS_STAMP): | $(GDS_STAMP)
+	rm -f $(BUILD_DIR)/stamps/views.*
+	$(views)
+	touch $@
+
+# The whole sign-off needs up to 36 GB, so nothing else should run beside it.
+signoff: views
+	signoff run signoff/$(DESIGN).toml
+	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD_DIR)/final.v
+	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory check-floorplan
+
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/placed.def
 
@@ -66,11 +132,11 @@ ci-flow: place equiv early check-floorplan
 
 # SIGN-OFF CHECKS ON THE SOURCES
 ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench -j 4 --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 # CONTINUOUS INTEGRATION
 # Each step is run even when an earlier one failed, and the last line counts them.
-CI_STEPS := ci-signoff place equiv early check-floorplan
+CI_STEPS := ci-signoff place equiv early check-floorplan scan-sim xcheck
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -258,6 +258,12 @@ since its room flag lags by one edge and two beats are in flight. The header
 FIFO needs no room check. Every header that has not been released has at
 least one beat in the 64-entry data FIFO, so at most 64 headers wait.
 
+Without credits, the block takes one-line writes until the data FIFO holds
+64 beats, every one of the 64 slots holds a closed line, and four more
+packets wait in the pipeline (one each in L, D and I0 and one in the skid
+buffer). Only then does ``ing_ready`` stay low. The testbench holds the
+block to this count.
+
 Egress
 ------
 

@@ -54,7 +54,16 @@ export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export OR_SEED                = 1
 
 # CLOCK TREE AND REPAIR
+export PRE_CTS_TCL            = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/post_cts.tcl
+# The tree builder trades skew for slack unless bounded, and the port
+# registers must stay within 30 ps of the mean arrival.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
 export HOLD_SLACK_MARGIN      = 10
-export PRE_FINAL_REPORT_TCL   = flow/layer_rc.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl

@@ -6,9 +6,20 @@ read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
 read_def $::env(CHECK_DEF)
+
+# CLOCKS AND PARASITICS
+# Behind the tree the port budgets follow the mean clock arrival, and a routed
+# layout takes its extracted parasitics at each corner.
+set propagated [expr {[info exists ::env(CHECK_CLOCKS)] && $::env(CHECK_CLOCKS) eq "propagated"}]
+if {$propagated} { set ::clock_tree_built 1 }
 read_sdc $::env(CHECK_SDC)
+if {$propagated} { set_propagated_clock [all_clocks] }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CHECK_SPEF)]} {
+    foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(CHECK_SPEF) }
+} else {
+    estimate_parasitics -placement
+}
 
 # SLACK BY CLOCK
 foreach clock {clk_core clk_pcie} {
@@ -24,6 +35,14 @@ foreach clock {clk_core clk_pcie} {
         }
     }
     puts [format "SLACK %s setup at registers: worst %.1f ps, total %.1f ps over %d endpoints" $clock $worst $total $failing]
+}
+foreach clock {clk_core clk_pcie} {
+    set worst 1e30
+    foreach pin [all_registers -clock $clock -data_pins] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} { set worst $slack }
+    }
+    puts [format "SLACK %s hold at registers: worst %.1f ps" $clock $worst]
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -51,7 +70,7 @@ report_checks -path_delay max -scenes slow -to [get_pins -of_objects $gates -fil
 set counts [dict create R 0 L 0 SL 0]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match TAPCELL* $master]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]} {
         dict incr counts $flavour
     }

@@ -40,12 +40,6 @@ modes = ["func"]
 reason = "both resets are asynchronous pins, synchronized into each domain by three flops, assertion and release alike"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_pcie_n"]
-modes = ["shift"]
-reason = "in shift mode the scan muxes take the synchronizers' first stages off the reset pins"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_egress_fifo.data_write_gray", "u_egress_fifo.header_write_gray", "u_egress_fifo.data_read_gray"]
 reason = "Gray-coded FIFO pointers, one bit changing per step, each bit through its own synchronizer"
@@ -61,3 +55,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flops are swapped for scan flops after the floorplan and the chains are stitched in the layout"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = [
+    "ing_rd_data[32]", "ing_rd_data[33]", "ing_rd_data[34]", "ing_rd_data[35]", "ing_rd_data[36]",
+    "ing_rd_data[37]", "ing_rd_data[38]", "ing_rd_data[39]", "ing_rd_data[40]", "ing_rd_data[41]",
+    "ing_rd_data[42]", "ing_rd_data[43]", "ing_rd_data[44]", "ing_rd_data[45]", "ing_rd_data[46]",
+    "ing_rd_data[47]", "ing_rd_data[48]", "ing_rd_data[49]", "ing_rd_data[50]", "ing_rd_data[51]",
+    "ing_rd_data[52]", "ing_rd_data[53]", "ing_rd_data[54]", "ing_rd_data[55]", "ing_rd_data[56]",
+    "ing_rd_data[57]", "ing_rd_data[58]", "ing_rd_data[59]", "ing_rd_data[60]", "ing_rd_data[61]",
+    "ing_rd_data[62]", "ing_rd_data[63]",
+]
+reason = "the configuration registers hold at most 32 bits, so the upper word of a read return is always zero"

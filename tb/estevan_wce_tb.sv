@@ -892,6 +892,7 @@ module estevan_wce_tb;
     // a partial or barrier write right behind a full line of its stream issues after it
     entry_sweep(1, 16'h40);
     entry_sweep(2, 16'h40);
+    entry_sweep(3, 16'h40);
   endtask
 
   // Directed recipes from the protocol model check.
@@ -1016,14 +1017,19 @@ module estevan_wce_tb;
       // The last entry is reached only with every other entry taken, so the oldest filler closes right before
       // it to leave an entry for the line behind without an eviction.
       if (entry == ENTRIES - 1) send_write(30, block_line(upper + 1, 0, 0), ~filler_mask);
-      send_write(1, x, 16'hFFFF);
+      send_write(1, x, (follower == 3) ? 16'h0001 : 16'hFFFF);
       case (follower)
         0: begin
           send_write(1, x, 16'h0001);
           send_write(1, x, 16'hFFFE);
         end
         1: send(write_packet(1, y, 16'h0006, 4'h3, 4'hC));
-        default: send(write_packet(1, y, 16'h0180, 4'hF, 4'hF, 1));
+        2: send(write_packet(1, y, 16'h0180, 4'hF, 4'hF, 1));
+        // an empty barrier, then the same line in the next cycle, which only the epoch keeps apart
+        default: begin
+          send(write_packet(1, y, 16'h0000, 4'hF, 4'hF, 1));
+          send_write(1, x, 16'hFFFF);
+        end
       endcase
       send_write(30, block_line(upper + 1, entry, 0), filler_mask, 12);
     end

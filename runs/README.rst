@@ -1,0 +1,121 @@
+Layout runs
+===========
+
+Each run takes the block from its placed database, or from synthesis where
+``make views`` found the placement stale, through the clock trees, repair,
+routing, fill and GDS. Its logs stay in ``build/estevan_wce`` and its sign-off
+in ``build/signoff/NAME``. The record of each run gives the failing lines, the
+diagnosis and the fix. The sign-off figures of the recorded run are in
+``signoff.csv``.
+
+Runs
+----
+
+Setup and hold are the worst of both clocks over the slow and fast corners,
+from our routed timing report on extracted parasitics (``make final``).
+Overflow is counted against the global router's adjusted capacity after its
+last incremental pass. DRC is the detailed router's final count. Area is the
+final netlist's cell area without fill and taps, and utilization is that of
+the detailed placer after repair at global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 8 10 10 8 14 30
+
+   * - run
+     - stage reached
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow (tracks)
+     - DRC
+     - utilization
+     - sign-off
+   * - ``trial_synthesis``
+     - placement (ideal clocks), 32 entries
+     - +29.6
+     - 0
+     - -9.2 (before hold repair)
+     - not routed
+     - not routed
+     - 60.0%
+     - early sign-off: lock, taps, sdc, constrained and exceptions pass
+   * - ``layout_r1``
+     - GDS
+     - +57.8
+     - 0
+     - +9.4
+     - 2,925
+     - 0
+     - 63.0%
+     - slack and electrical pass; clocks stopped unfinished
+   * - ``layout_r2``
+     - views
+     - +27.9
+     - 0
+     - +4.7
+     - 1
+     - 0
+     - 64.3%
+     - ir 3.51% (limit 3%), structure and crossings fail; timing audit stopped
+   * - ``layout_r3``
+     - views
+     - +15.6
+     - 0
+     - +8.3
+     - 1
+     - 0
+     - 60.2%
+     - every check that ended passes (ir 1.23%); clocks, sdc, constrained and exceptions unjudged
+
+Stage times and memory
+----------------------
+
+On 8 threads, for run layout_r3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - peak memory
+   * - place
+     - 45 s
+     - 1.2 GB
+   * - cts (tree, SRAM clock pins, repair)
+     - 53 s
+     - 1.9 GB
+   * - route (global, antenna, detailed, fill cells)
+     - 1 min 44 s
+     - 2.0 GB
+   * - final (fill, report, extraction)
+     - 17 s
+     - 1.5 GB
+   * - whole chain from synthesis to views
+     - 6 min 14 s
+     -
+
+Own checks seen failing
+-----------------------
+
+The clock check fails on a port-skew limit of 10 ps (run layout_r1, final
+layout, typical corner)::
+
+    CLOCK clk_core typical: 697 port registers, farthest 15.0 ps from the mean (limit 10.0) at u_closed_lists.g_slot[38].line[54]$_DFF_P_
+    CLOCK clk_core typical: FAIL, port registers beyond 10 ps of the mean
+    Error: clock_report.tcl, 138 1 clock checks failed at typical
+
+The threshold check fails at a limit of 5% on the same netlist, and its
+self-test runs at every ``make final``::
+
+    FAIL thresholds: RVT 55804, LVT 6828, SLVT 5197 of 67829 cells, SLVT 7.7% (limit 5.0%)
+    PASS self-test: an SLVT share of 75% is caught
+
+Other records
+-------------
+
+- ``trial_synthesis.rst``: the first synthesis, the outline and the choice
+  of 24 open-line entries.
+- ``b0_estimate.rst``: the size of the B0 change counted on the A0 netlist.
+- The loop slack and the clock-gating check of each stage are in the layout
+  records (``layout_r2.rst`` and ``layout_r3.rst``).
