@@ -117,5 +117,6 @@ Other records
 - ``trial_synthesis.rst``: the first synthesis, the outline and the choice
   of 24 open-line entries.
 - ``b0_estimate.rst``: the size of the B0 change counted on the A0 netlist.
+- ``mutants.rst``: the mutants that survived and what was done about them.
 - The loop slack and the clock-gating check of each stage are in the layout
   records (``layout_r2.rst`` and ``layout_r3.rst``).

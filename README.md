@@ -34,7 +34,7 @@ whole sign-off run on it.
 | clock pin slew at TT | at most 60 ps | 42.0 ps | `layout_r3` |
 | loop slack kept for B0 | at least 30 ps at SS | 58.2 ps | `layout_r3` |
 | size | about 49,000 placed cells, 19 SRAMs | 61,330 cells without fill and taps, 19 SRAMs | `layout_r3` |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass (three survivors, one of them equivalent) | `layout_full_r3` |
+| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass; two survivors change no port (`runs/mutants.rst`) | CI run, `layout_full_r3` |
 | DRC, LVS, equivalence, gate-level bench | clean | pass | `layout_full_r3` |
 
 ## Status
