@@ -121,3 +121,13 @@ The timing audit behind clocks, sdc, constrained and exceptions ran in one
 session for each mode at the slow corner. It had not ended after 70 minutes
 (about 6 MB of its table written), so those four checks, the record and the
 goal are unjudged, and ``signoff.csv`` was not written by this run.
+
+Repeat from a clean clone
+-------------------------
+
+A fresh clone at commit 8dda8ab, with CI's placement already built, ran
+``make views`` in 4 minutes 5 seconds and gave the same final figures:
+setup +19.0 and +15.6 ps, hold +8.3 and +9.0 ps, loop slack 58.2 ps, 1,290
+SLVT cells, no router violation. The clock check at the tree stage only
+reports (three ``FAIL`` lines on port registers from the estimate); at the
+final stage it passes at every corner.
