@@ -6,3 +6,9 @@ SIMULATOR       ?= poppy
 CHECK_THREADS   ?= 4
 CHECK_SEED      ?= 1
 export CHECK_SIMULATOR SIMULATOR CHECK_THREADS CHECK_SEED
+
+# MUTANT PROOFS
+# Equivalence checking first; the open property checker only where it gives
+# no answer.
+MUTANT_PROOF ?= $(CURDIR)/tools/mutant_proof.sh
+export MUTANT_PROOF
