@@ -7,7 +7,7 @@ CASES_WORK ?= $(BUILD_DIR)/check_cases
 
 include tools/checks_tools.mk
 
-.PHONY: scan-sim xcheck check-cases
+.PHONY: scan-sim xcheck check-cases mutant-proofs
 
 scan-sim:
 	python3 scripts/scan_shift.py --netlist $(NETLIST) --work $(SCAN_WORK)
@@ -18,3 +18,11 @@ xcheck:
 # Every check must fail on each of its bad inputs.
 check-cases:
 	tests/cases/run_cases.sh --netlist $(NETLIST) --work $(CASES_WORK)
+
+# The two mutant survivors must be proved equal to the RTL, and the bad
+# mutant must be found different (exit 1, not a crash or no answer). About
+# 35 minutes, outside CI.
+mutant-proofs:
+	$(MUTANT_PROOF) 19
+	$(MUTANT_PROOF) 109
+	status=0; $(MUTANT_PROOF) bad || status=$$?; test $$status -eq 1

@@ -1,5 +1,5 @@
-Run mutants_ci: mutant survivors after the entry sweeps
-========================================================
+Runs mutants_ci and mutant_proofs: mutant survivors
+===================================================
 
 Sign-off's mutation check passed its bars in the whole run of layout_r3 with
 three survivors (19, 106 and 109) and in the CI run of the landed sources
@@ -28,6 +28,44 @@ identical, clk_core and clk_pcie alike.
      - ``p_issue`` stuck at 1 as the enable of ``u_drain.tlp_slots``
      - while no piece issues, the update either repeats the stalled piece's own slot, which it gets anyway, or adds a slot of the finished TLP after that TLP's slots were already released; the next TLP start overwrites it
 
-Neither survivor was proved equivalent by a tool: sign-off's analysis left
-them undecided, and a proof was not run. The evidence is the argument above
-and the identical port traces.
+Proof
+-----
+
+Run mutant_proofs is one ``make mutant-proofs`` on the frozen RTL (25 minutes
+52 seconds on two threads). It builds each survivor from its patch in
+``tests/mutants`` and proves it equal to the real RTL from a clear, with
+every register otherwise free at power-up and both copies powering up alike.
+Equivalence checking in a sequential mode ran first and gave no answer
+for either mutant (exit 2), because both need a conditional relation between
+the registers (details in ``tools/README.rst``). The open
+property checker then proved a pair of RTL copies with one assertion on
+their ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - level of the proof
+     - result
+   * - 19
+     - ``drain_scheduler`` with ``header_in`` compared only while ``header_push`` is high
+     - no answer from equivalence checking; proved by PDR
+   * - 109
+     - ``drain_scheduler``, every output compared in every cycle
+     - no answer from equivalence checking (budget used at 679 s); proved by PDR
+   * - bad (``h_last_be[0]`` inverted on the load path)
+     - as for 19
+     - not equivalent, found by equivalence checking (exit 1)
+
+What the proofs leave out:
+
+- They compare RTL with RTL. No synthesized netlist takes part.
+- The proof of 19 models the header FIFO's write port. That the header SRAMs
+  store ``header_in`` only while ``header_push`` is high, and that nothing
+  else reads ``header_in``, was read from the RTL and not proved.
+- ``clear`` is free after the first tick, which is more general than the
+  block. Scan and X values are not modelled.
+- In a trial outside the make target, equivalence checking of
+  ``drain_scheduler`` alone found mutant 19 different, as expected:
+  ``header_in`` bit 36 (``h_last_be[0]``) changes in cycles without
+  ``header_push``.
