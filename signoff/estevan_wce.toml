@@ -1,6 +1,9 @@
 include = "signoff/estevan_wce.limits.toml"
 design = "design.json"
-patience = 2
+# The slow-corner timing audit traces each of the 2,548 ports on its own,
+# before and after the exceptions, in each mode: about 1.1 s a port on the
+# routed 61,000-cell layout, so well over an hour a mode.
+patience = 6
 
 [files]
 synth = "build/estevan_wce/synth/estevan_wce.v"
