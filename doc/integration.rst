@@ -71,3 +71,20 @@ carry only power, so the chip's M8/M9 grid can continue over it. Static IR
 drop inside the block is budgeted at 3% of the supply per rail, with 1.5 mW
 per SRAM. The drop of the chip's own grid adds to it, so the chip must keep
 its share within its own limit.
+
+Timing at the top
+-----------------
+
+- The Liberty views were written from the block's SDC without its
+  ``set_driving_cell`` lines, because the timing model would otherwise count
+  the clock port's driver into every arc and report hold at the top better
+  than it is.
+- Each view was written with its own corner alone. In run layout_r3 the
+  fast view's clock-to-output for ``egr_valid`` is 207 to 342 ps over its
+  slew range, against 386 to 694 ps in the slow view.
+- Hold inside the block closes with +5.8 ps (``clk_core``) and +8.8 ps
+  (``clk_pcie``) at FF in sign-off (run layout_full_r4). Both worst paths
+  are scan shift paths into SI pins. Flat timing of a top with its blocks'
+  SPEF can read hold inside a block some picoseconds worse than the block
+  alone, so a flat run at the top should be checked against this margin
+  rather than assumed.
