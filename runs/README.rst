@@ -66,7 +66,7 @@ the detailed placer after repair at global route.
      - 1
      - 0
      - 60.2%
-     - every check that ended passes (ir 1.23%); clocks, sdc, constrained and exceptions unjudged
+     - layout_full_r3: every check that ended passes (ir 1.23%), timing audit stopped; layout_full_r4: all items pass, pending rows left; layout_full_r5: SIGNOFF PASS
 
 Stage times and memory
 ----------------------
@@ -118,5 +118,7 @@ Other records
   of 24 open-line entries.
 - ``b0_estimate.rst``: the size of the B0 change counted on the A0 netlist.
 - ``mutants.rst``: the mutants that survived and what was done about them.
+- ``layout_full_r4.rst``: the whole sign-off with the timing audit finished,
+  the worst paths of each mode, and the verdict of the repeat run.
 - The loop slack and the clock-gating check of each stage are in the layout
   records (``layout_r2.rst`` and ``layout_r3.rst``).

@@ -1,5 +1,5 @@
-Run layout_full_r4: whole sign-off with the timing audit finished
-================================================================
+Runs layout_full_r4 and layout_full_r5: whole sign-off with the timing audit
+===========================================================================
 
 The layout is that of run layout_r3, rebuilt unchanged from the committed
 files (final DEF identical). In layout_full_r3 the slow-corner timing audit
@@ -26,8 +26,20 @@ failed only on their own pending rows::
             note: 17 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL estevan_wce (not signed off): 23 passed; failed: clocks, sdc, constrained, exceptions, goals, record
 
-The pending list was then emptied, and run layout_full_r5 repeats the whole
-sign-off on the same layout to give the verdict.
+The pending list was then emptied, and run layout_full_r5 repeated the whole
+sign-off on the same layout (1 hour 54 minutes). It wrote the same 17
+figures to ``signoff.csv`` and ended::
+
+    PASS  exceptions   3 of 3 items passed, 6839 s
+    PASS  constrained  19 of 19 items passed, 6840 s
+    PASS  clocks       16 of 16 items passed, 6840 s
+    PASS  sdc          21 of 21 items passed, 6844 s
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS estevan_wce: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` had nothing to compare, because the recorded file came from
+layout_full_r4 and the figures were unchanged.
 
 .. list-table::
    :header-rows: 1
