@@ -14,6 +14,8 @@ FLOW_FILES  := $(sort $(wildcard flow/*.tcl)) flow/config.mk
 
 include tools/tools.mk
 include checks.mk
+include $(wildcard handoff.mk reports.mk)
+include $(sort $(wildcard eco/*.mk))
 
 # STAGE STAMPS
 # A stage is redone when the content of its inputs changes, whatever their dates.

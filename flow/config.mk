@@ -26,11 +26,13 @@ export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # FLOORPLAN
-# From the first full synthesis (51,621 cells, 8,320 um2) and 4,448 um2 of SRAMs
-# at 52% utilization, with the west and east edges 1.4 times the north and
-# south edges: 2,452 sites by 687 rows.
-export CORE_AREA = 2.16 2.16 134.568 187.65
-export DIE_AREA  = 0 0 136.728 189.81
+# The 24-entry synthesis (7,673 um2 of cells) and 4,448 um2 of SRAMs fill a
+# core of 2,390 sites by 669 rows to 52.0%. The die keeps 2.16 um west and
+# east of the core and 23 rows north and south of it (11 below, 12 above), so
+# that its edges stay on the site and row grid and its west and east edges are
+# 1.4 times its north and south edges (2,470 sites by 692 rows).
+export CORE_AREA = 2.16 2.97 131.22 183.6
+export DIE_AREA  = 0 0 133.38 186.84
 export PRE_FLOORPLAN_TCL    = flow/keep.tcl
 export FOOTPRINT_TCL        = flow/pins.tcl
 export POST_FLOORPLAN_TCL   = flow/scan_swap.tcl
@@ -60,7 +62,9 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 # The tree builder trades skew for slack unless bounded, and the port
 # registers must stay within 30 ps of the mean arrival.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
-export HOLD_SLACK_MARGIN      = 10
+# A flat run at the top reads hold 4 to 6 ps worse than the block alone, and
+# routing took another 2.5 ps from the repaired figure, so repair keeps 16 ps.
+export HOLD_SLACK_MARGIN      = 16
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl

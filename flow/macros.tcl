@@ -39,12 +39,14 @@ set fifo_header [lsort -dictionary $fifo_header]
 
 # COLUMNS
 # Rows stand 28.08 um apart, so that every SRAM sits on the row grid and its
-# M4 pins on the M4 tracks (both together repeat every 2.16 um). The top row
-# lies as close under the north core edge as that grid allows.
+# M4 pins on the M4 tracks. Both grids start at the die's origin and together
+# repeat every 2.16 um. The top row lies as close under the north core edge as
+# that grid allows.
 set macro_width 8.36
 set ::row_pitch 28.08
 set grid 2.16
-set ::top_row [expr {$core_bottom + floor(($core_height - 28.0) / $grid) * $grid}]
+set core_top [expr {$core_bottom + $core_height}]
+set ::top_row [expr {floor(($core_top - 28.0) / $grid) * $grid}]
 
 proc site_snap {x} {
     return [expr {$::core_left + round(($x - $::core_left) / 0.054) * 0.054}]

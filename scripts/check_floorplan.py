@@ -7,9 +7,10 @@ import sys
 import tempfile
 
 UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.03
+UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.4
-ASPECT_TOLERANCE = 0.01
+ROW_HEIGHT = 0.27
+SITE_WIDTH = 0.054
 CHAIN_LIMIT = 600
 FENCE_DEPTH = 10.0
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
@@ -118,19 +119,28 @@ class Report:
             print(f"PASS {name}{': ' + detail if detail else ''}")
 
 
+# With its edges on the site and row grid, a height lies within half a row of
+# 1.4 times the width.
 def check_outline(report, design, settings):
     units = design["units"]
     core = [float(v) for v in settings["CORE_AREA"].split()]
-    width, height = core[2] - core[0], core[3] - core[1]
-    ratio = height / width
-    problems = []
-    if abs(ratio - ASPECT) > ASPECT_TOLERANCE * ASPECT:
-        problems.append(f"west and east edges are {ratio:.3f} times north and south, not {ASPECT}")
-    die = [v / units for v in design["die"]]
     config_die = [float(v) for v in settings["DIE_AREA"].split()]
+    die = [v / units for v in design["die"]]
+    problems = []
     if any(abs(a - b) > 0.001 for a, b in zip(die, config_die)):
         problems.append(f"die {die} differs from DIE_AREA {config_die}")
-    report.verdict("outline", problems, f"core {width:.3f} x {height:.3f} um, ratio {ratio:.3f}")
+    ratios = []
+    for name, box in (("die", die), ("core", core)):
+        width, height = box[2] - box[0], box[3] - box[1]
+        ratios.append(f"{name} {width:.3f} x {height:.3f} um, ratio {height / width:.4f}")
+        if abs(height - ASPECT * width) > ROW_HEIGHT / 2 + 1e-6:
+            problems.append(f"{name} west and east edges are {height / width:.4f} times north and south, "
+                            f"more than half a row from {ASPECT}")
+        for value, step, what in ((box[0], SITE_WIDTH, "x"), (box[2], SITE_WIDTH, "x"),
+                                  (box[1], ROW_HEIGHT, "y"), (box[3], ROW_HEIGHT, "y")):
+            if abs(value / step - round(value / step)) > 1e-6:
+                problems.append(f"{name} edge {what} = {value} is off the {'site' if what == 'x' else 'row'} grid")
+    report.verdict("outline", problems, ", ".join(ratios))
     return core
 
 
@@ -353,26 +363,40 @@ def check_chains(report, design):
     report.verdict("scan chains", problems, f"{len(heads)} chains, {chained} flops, at most {CHAIN_LIMIT} each")
 
 
-# A small DEF with one ingress pin on the east edge must fail the pin check.
+# A small DEF with one ingress pin on the east edge must fail the pin check,
+# and the outline of the 32-entry synthesis (die 136.728 x 189.81 um) must
+# fail the outline check and, with the 24-entry cell area, the utilization.
 def self_test():
     text = "\n".join([
         "VERSION 5.8 ;", "DESIGN broken ;", "UNITS DISTANCE MICRONS 1000 ;",
-        "DIEAREA ( 0 0 ) ( 100000 140000 ) ;",
+        "DIEAREA ( 0 0 ) ( 136728 189810 ) ;",
         "PINS 2 ;",
         "    - ing_valid + NET ing_valid + DIRECTION INPUT + USE SIGNAL",
-        "      + PORT + LAYER M4 ( -24 -12 ) ( 24 12 ) + PLACED ( 99980 70000 ) N ;",
+        "      + PORT + LAYER M4 ( -24 -12 ) ( 24 12 ) + PLACED ( 136708 70000 ) N ;",
         "    - rxd_in[0] + NET rxd_in[0] + DIRECTION INPUT + USE SIGNAL",
         "      + PORT + LAYER M4 ( -24 -12 ) ( 24 12 ) + PLACED ( 20 10000 ) N ;",
         "END PINS", "END DESIGN", ""])
+    settings = {"CORE_AREA": "2.16 2.16 134.568 187.65", "DIE_AREA": "0 0 136.728 189.81"}
+    netlist_text = "module broken;\n  cell_a u0 ( );\nendmodule\n"
+    failed = 0
     with tempfile.TemporaryDirectory() as folder:
         path = os.path.join(folder, "broken.def")
         open(path, "w").write(text)
-        report = Report()
-        check_pins(report, read_def(path))
-    if report.failures != 1:
-        print("FAIL self-test: a pin on the wrong side went unnoticed")
+        netlist = os.path.join(folder, "broken.v")
+        open(netlist, "w").write(netlist_text)
+        design = read_def(path)
+        for name, run in (("pins", lambda r: check_pins(r, design)),
+                          ("outline", lambda r: check_outline(r, design, settings)),
+                          ("utilization", lambda r: check_utilization(r, netlist, {"cell_a": (1.0, 12121.0)},
+                                                                      [2.16, 2.16, 134.568, 187.65]))):
+            report = Report()
+            run(report)
+            if report.failures != 1:
+                print(f"FAIL self-test: the {name} check let a bad input pass")
+                failed += 1
+    if failed:
         return 1
-    print("PASS self-test: a pin on the wrong side is caught")
+    print("PASS self-test: a pin on the wrong side, the old outline and 49.4% are caught")
     return 0
 
 

@@ -81,3 +81,11 @@ load_ff = 4
 [[goal]]
 figure = "bench_ingress_accept_pct"   # FIGURE ingress_accept_pct from the workload run
 min = 100
+
+# OUTLINE
+# Die 133.38 x 186.73 um: west and east edges 1.4 times north and south, and a
+# core of 129.06 x 180.63 um that the 24-entry netlist (7,673 um2 of cells and
+# 4,448 um2 of SRAMs) fills to 52% at the start.
+[[goal]]
+figure = "die_area_um2"
+max = 24950
