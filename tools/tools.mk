@@ -4,6 +4,9 @@ EQCHECK ?= eqcheck
 POPPY   ?= poppy
 THREADS ?= 8
 
+# The layout reports time the routed block with the router's timer.
+REPORT_TIMER = $(LAYPNR) -threads $(REPORT_THREADS)
+
 ASAP7_LIBS   := $(PLATFORM_DIR)/lib/NLDM
 
 # SYNTHESIS
@@ -160,7 +163,7 @@ define route
 	rm -f $(PNR_RESULTS)/5_* $(PNR_LOGS)/5_*
 	/usr/bin/time -v -o $(BUILD_DIR)/route_time.txt $(ORFS) do-route > $(BUILD_DIR)/route.log 2>&1 \
 	  || { tail -30 $(BUILD_DIR)/route.log; exit 1; }
-	@grep -h "GRT-0018\|GRT-9010\|ANT-0002" $(BUILD_DIR)/route.log
+	@grep -h "GRT-0018\|GRT-9010\|ANT-0002\|ROUTED HOLD" $(BUILD_DIR)/route.log
 	@grep -h "DRT-0199" $(BUILD_DIR)/route.log | tail -1
 endef
 
