@@ -106,7 +106,7 @@ $(GDS_STAMP): | $(FINAL_STAMP)
 	rm -f $(BUILD_DIR)/stamps/gds.*
 	$(gds)
 	QT_QPA_PLATFORM=offscreen VARS_TCL=$(PNR_OBJECTS)/vars.tcl PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_RESOLUTION=0.3 \
-	  PICTURE_FILE=doc/layout.png openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
+	  PICTURE_FILE=$(BUILD_DIR)/layout.png openroad -no_splash -exit flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
 	  || { tail -5 $(BUILD_DIR)/picture.log; exit 1; }
 	touch $@
 

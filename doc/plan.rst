@@ -296,10 +296,18 @@ Sizes and margins
 Floorplan
 ---------
 
-The core is a rectangle whose west and east edges are 1.4 times its north and
-south edges, at 52% starting utilization. From about 8,000 um2 of cells and
-4,450 um2 of macros, that is about 131 um wide and 183 um tall; the first
-synthesis count fixes it. The data flow runs west to east.
+The block is a rectangle whose west and east edges are 1.4 times its north
+and south edges, and its core starts at 52% utilization. The 24-entry
+synthesis has 7,673 um2 of cells and the SRAMs 4,448 um2, so the core holds
+about 23,310 um2: 2,390 sites (129.06 um) by 669 rows (180.63 um), which the
+synthesized cells and SRAMs fill to 52.0%. The die adds 40 sites (2.16 um)
+west and east of the core for the pins and their buffers, and 23 rows north
+and south, 11 below the core and 12 above. That gives a die of
+133.38 x 186.84 um (24,921 um2) whose edges lie on the site and row grid. Its
+west and east edges are 1.4008 times its north and south edges, the nearest
+to 1.4 that whole rows allow, and the core's are 1.3996 times. The SRAM rows
+count their 2.16 um grid from the die's origin. The data flow runs west to
+east.
 
 ::
 

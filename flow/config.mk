@@ -63,11 +63,16 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 # registers must stay within 30 ps of the mean arrival.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
 # A flat run at the top reads hold 4 to 6 ps worse than the block alone, and
-# routing took another 2.5 ps from the repaired figure, so repair keeps 16 ps.
+# routing and sign-off's extraction take a few ps more from the repaired
+# figure, so repair keeps 16 ps.
 export HOLD_SLACK_MARGIN      = 16
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = flow/global_route.tcl
+# Sign-off read hold up to 3.3 ps below our extraction, so the routed repair
+# keeps 10 ps to leave at least 6 ps for the top.
+export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/route_hold.tcl
+export ROUTED_HOLD_MARGIN    = 10
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl
