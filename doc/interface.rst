@@ -8,6 +8,11 @@ bus passes through the block on ``clk_pcie``. This document gives everything
 that is seen at the ports and in the configuration registers. The plan
 (Estevan-WCE implementation plan) gives the structure behind it.
 
+The block ships in two revisions. B0 adds pair mode, in which a barrier
+orders two streams together (see Pair mode). With the pair-mode bit at 0, B0
+behaves exactly as A0, except that a write of 0 or 1 to ``CTRL`` can be
+refused and flagged. Text that starts with "In B0" applies to B0 alone.
+
 Conventions
 -----------
 
@@ -245,7 +250,8 @@ the drain keeps up (see Throughput). ``ing_ready`` goes to 0 when:
   that cycle;
 - a write or a pending write needs a line-buffer slot and none is free;
 - a barrier, empty barrier or partial write arrives for a stream whose pending
-  write has not issued yet;
+  write has not issued yet (in B0 pair mode, for either stream of a pair whose
+  pending write has not issued yet);
 - a configuration read arrives while the previous read's data has not been
   taken;
 - either domain is in reset, or the core side is waiting for the egress
@@ -314,10 +320,69 @@ issued. A barrier's data (if any) issues after the data of all writes of its
 stream accepted before it, and before the data of all writes of its stream
 accepted after it.
 
+Pair mode
+---------
+
+In B0, bit 0 of ``CTRL`` (``PAIR``) joins the even stream ``2k`` and the odd
+stream ``2k+1`` into pair ``k``, for ``k`` from 0 to 15. While ``PAIR`` is
+1, the ordering rules above apply to a pair where they name a stream, and
+merging and packing stay per stream:
+
+- Each stream keeps its own epoch. A write merges only into an open line of
+  its own stream in that stream's current epoch, as with ``PAIR`` at 0.
+- A barrier write or empty barrier on either stream of a pair closes the
+  open lines of both streams (they become stale) and advances both epochs.
+  It is appended after every line of the pair that was opened before it,
+  and lines of either stream opened after it are appended after it.
+- A partial write closes only the matching line of its own stream. It is
+  appended after every line of the pair that had closed before it arrived.
+- The pair has one closed list and one pending write. A barrier, empty
+  barrier or partial write on either stream waits at the ingress while the
+  pair's pending write has not been appended.
+- Lines of the two streams are never packed into one TLP, also where they
+  are adjacent in one block. The Tag of every TLP is the stream of its data.
+
+As a result, a barrier's data issues after the data of all writes of both
+streams of its pair accepted before it, and before the data of all writes of
+both streams accepted after it. An empty barrier orders the two streams in
+the same way without a TLP. Apart from barriers, the order between the two
+streams of a pair is free, and pairs are not ordered against each other.
+
+Changing the bit. Only a write to ``CTRL`` whose ``ing_data[15:1]`` are all
+0 is a mode write. Any other write to ``CTRL`` is ignored and flags nothing,
+as in A0, so that software written for A0 (which may write ones to a reserved
+register) never turns pair mode on. ``PAIR`` can change only while the block
+holds no write. A mode write is taken when every line-buffer slot is free and
+no barrier is pending. Otherwise it is ignored, whatever its bit 0, and sets
+``ERR_STATUS.CTRL_REFUSED``. The test is made when the write is processed, so
+it counts every packet accepted before the write, and the new value applies
+to every packet accepted after it, the next one included.
+
+- A slot is in use from the cycle in which its write is processed (a line
+  opened, or a partial or barrier write with data) until the header of the
+  last TLP that carries its data has entered the egress FIFO, which is before
+  that TLP leaves at the egress.
+- An empty barrier takes no slot. It counts as pending in the two cycles
+  after the one in which it is processed, and for as long as lines closed
+  before it still wait to be queued.
+
+Without back-pressure every packet is processed a fixed number of cycles
+after it is accepted, so a testbench can rely on these cases. A mode write
+accepted right behind a combinable write that leaves its line partly
+filled is refused, because that line is still open. A mode write is taken
+when every TLP of the writes accepted before it has left at the egress and
+no empty barrier was accepted in the two cycles before it.
+
+A core-domain reset clears ``PAIR`` and ``CTRL_REFUSED``, so the block leaves
+that reset with pair mode off. A PCIe-domain reset keeps both, and since its
+flush drops every buffered write, all slots are free when ``ing_ready``
+rises again.
+
 Drain and TLP forming
 ---------------------
 
 The drain serves the 32 closed lists round robin and forms one TLP at a time.
+In B0 pair mode the odd stream's list of each pair stays empty.
 It moves to another list only where a TLP ends at the end of a line, so the
 TLPs of a line split at holes follow each other.
 
@@ -427,7 +492,8 @@ Registers are 64 bits wide at 8-byte aligned offsets. A configuration write
 writes the whole register from ``ing_data[63:0]``; ``ing_dw_en`` and the byte
 enables are ignored. Reserved bits read 0. An access to an offset not listed
 here sets ``ERR_STATUS.BAD_ADDR``; a write to it is ignored and a read
-returns 0. Writes to ``CTRL`` and to the read-only registers are ignored.
+returns 0. Writes to the read-only registers are ignored, and so are writes
+to ``CTRL`` in A0.
 Registers and counters keep their values through a PCIe-domain
 reset and are cleared by a core-domain reset.
 
@@ -444,7 +510,7 @@ reset and are cleared by a core-domain reset.
      - ``CTRL``
      - RW
      - 0
-     - reserved in this revision (reads 0, writes ignored)
+     - in B0, bit 0 ``PAIR``, written only by a write with bits 15:1 at 0 (see Pair mode); in A0 reserved, reads 0 and writes are ignored
    * - 0x008
      - ``IDLE_LIMIT``
      - RW
@@ -454,7 +520,7 @@ reset and are cleared by a core-domain reset.
      - ``ERR_STATUS``
      - RW1C
      - 0
-     - bit 0 ``BAD_KIND``, bit 1 ``BAD_ADDR``, bit 2 ``EMPTY_WRITE``; writing 1 clears a bit
+     - bit 0 ``BAD_KIND``, bit 1 ``BAD_ADDR``, bit 2 ``EMPTY_WRITE``, in B0 also bit 3 ``CTRL_REFUSED``; writing 1 clears a bit
    * - 0x018
      - ``WRITES_IN``
      - RO
@@ -569,3 +635,25 @@ Where requests meet
      - counted from the next cycle
    * - two TLPs ready with credits for only one
      - the oldest is released; TLPs leave in the order the drain formed them
+   * - in B0, write of ``CTRL`` with any of data bits 15:1 set, at any time
+     - ignored; nothing is flagged
+   * - in B0, mode write (data bits 15:1 at 0) while any slot is in use or a barrier is pending
+     - ignored, whatever its bit 0; ``ERR_STATUS.CTRL_REFUSED`` is set and the mode stays as it was
+   * - in B0, mode write while every slot is free and no barrier is pending
+     - taken; the packet accepted right after it, in the next cycle included, is handled in the new mode, and a read of ``CTRL`` right after it returns the new value
+   * - in B0, mode write in the first or second cycle after an empty barrier is processed
+     - refused, since the empty barrier is still pending
+   * - in B0 pair mode, barrier on stream 5 while the barrier of stream 4 waits for stale or held lines of stream 4 or 5
+     - the barrier of stream 5 waits at the ingress until that of stream 4 has been appended; the issue order is the lines of both streams opened before the first barrier, the first barrier, the lines of both streams opened between the two, the second barrier
+   * - in B0 pair mode, partial write on one stream while the pair's pending write waits
+     - waits at the ingress until the pending write has been appended
+   * - in B0 pair mode, barrier on one stream, then in the next cycle a combinable write of the other stream to a line that it holds open
+     - the open line closes as stale and issues before the barrier; the write opens a new line in the new epoch, issued after the barrier
+   * - in B0 pair mode, one line written by both streams of a pair
+     - two lines, never merged; their order is free unless a barrier of the pair lies between the writes
+   * - in B0 pair mode, full lines 0x1000 of stream 4 and 0x1040 of stream 5, adjacent in one block
+     - never one TLP; two TLPs with Tags 4 and 5, in either order
+   * - in B0, ``rst_core_n`` alone with ``PAIR`` at 1
+     - ``PAIR`` and ``CTRL_REFUSED`` are cleared; the block leaves reset with pair mode off
+   * - in B0, ``rst_pcie_n`` alone with ``PAIR`` at 1
+     - ``PAIR`` and ``CTRL_REFUSED`` are kept; buffered writes are dropped as with ``PAIR`` at 0, and the first packet accepted after ``ing_ready`` rises is handled in pair mode
