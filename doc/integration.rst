@@ -10,24 +10,139 @@ implementation plan).
 Hand-off views
 --------------
 
+Each revision of the block is handed off as one folder of views, all made
+from that revision's routed layout. A0 is the routed block and B0 its ECO.
+The two have the same outline, pins and abstract, so the chip takes either
+one without a change to its floorplan or routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - file
+     - content
+     - made from
+   * - ``estevan_wce.gds``
+     - the block's layout, SRAMs as the platform's abstract cells
+     - the routed layout's GDS, copied
+   * - ``estevan_wce.lef``
+     - abstract with pins on M4 and M6 (west and east) and on M5 and M7
+       (north), supply pins VDD and VSS on M9, and every layer from M1 to
+       M9 blocked over the whole block
+     - the routed database, in the TT session
+   * - ``estevan_wce.v``
+     - the routed netlist with scan chains, without tap, fill and decap cells
+     - the routed database, in the TT session
+   * - ``estevan_wce_slow.lib``, ``estevan_wce_typical.lib``,
+       ``estevan_wce_fast.lib``
+     - timing models at SS, TT and FF
+     - the routed database and its own extraction, one session a corner
+   * - ``estevan_wce_slow.spef``, ``estevan_wce_typical.spef``,
+       ``estevan_wce_fast.spef``
+     - parasitics, for timing the netlist flat
+     - extraction of the routed database, in each corner's session
+   * - ``estevan_wce_func.sdc``, ``estevan_wce_shift.sdc``
+     - the block's constraints for the ``func`` and ``shift`` modes
+     - the project's constraints, read on the routed database and written
+       out again
+   * - ``MANIFEST.txt``
+     - size, SHA-256, commit and run name of every file above
+     - written last, once every check has passed
+
+Timing models
+~~~~~~~~~~~~~
+
+Each Liberty file is written in a session that holds its own corner's
+libraries alone, because a model written with several corners loaded can
+take the slow clock-to-output times at the fast corner, which hides hold
+misses at the top. The models come
+from the layout's constraints, in which ``scan_en`` is free, so one model
+serves both modes. The ``set_driving_cell`` lines are left out of them,
+because the model would otherwise count the clock port's driver into every
+arc and report hold at the top better than it is.
+
+Parasitics
+~~~~~~~~~~
+
+ASAP7 gives one set of extraction rules for every corner, and sign-off uses
+that same set at SS, TT and FF. We therefore apply no corner scaling. The
+three SPEF files hold the same extraction, run again in each corner's
+session. In run layout_r3 every net's total capacitance is identical in the
+three files, and a few hundred coupling values, out of 3.6 million lines,
+differ in their last digits.
+
+Constraints
+~~~~~~~~~~~
+
+The SDC files stand alone. They source no other file and use no variable or
+helper procedure, and every port delay is a number. The project's constraints
+set port budgets against the mean clock arrival at the block's registers.
+The written files carry this as ``-reference_pin`` on the clock pin of one
+register for each clock, the one nearest the mean at SS, TT and FF together,
+so that a timer with the netlist and SPEF finds the same budgets. Sign-off
+chooses that pin for each corner on its own, so the budgets at a single corner
+can differ slightly from sign-off's; we have not measured by how much. The
+``set_driving_cell`` lines name no library, so each file reads at any single
+corner.
+
+Before the manifest is written, each mode's file is read alone into fresh
+sessions with the hand-off netlist and SPEF, once at the three corners
+together and once at each corner by itself. Every port delay, the worst setup
+and hold slack at every port, and the worst register slack of each clock must
+equal what the project's constraints give on the same netlist and SPEF. In
+run layout_r3 that was 5,090 port delays and 5,097 slack values in each mode.
+
+Building a revision
+~~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
 
-   * - view
+   * - target
+     - result
+   * - ``make handoff-a0 HANDOFF_RUN=NAME``
+     - A0 in ``build/handoff/A0``, from the routed block in
+       ``build/estevan_wce``
+   * - ``make handoff-b0 HANDOFF_RUN=NAME``
+     - B0 in ``build/handoff/B0``, from the ECO's DEF, netlist and GDS in
+       ``build/b0/eco``, and its database where it writes one
+   * - ``make handoff HANDOFF_RUN=NAME``
+     - both revisions, then a comparison of their abstracts; it fails at the
+       start when B0's layout is missing
+
+``HANDOFF_A0_BASE`` and ``HANDOFF_B0_BASE`` point a revision at another
+layout folder. A revision takes about six minutes on two threads.
+
+The chip chooses a revision by taking its whole folder. Because the size,
+pins and obstructions of B0's abstract must equal A0's (``make handoff``
+fails otherwise), a change from A0 to B0 replaces the GDS, netlist, Liberty,
+SPEF and SDC and leaves the LEF and floorplan as they are.
+
+Manifest
+~~~~~~~~
+
+``MANIFEST.txt`` begins with the revision, the run name and the commit that
+the views were built from, followed by notes on the corners and the input
+files with their sizes and SHA-256 sums. The commit is ``git rev-parse HEAD``
+with ``-dirty`` added when the working tree had changes. One line for each
+file follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
      - content
-   * - GDS
-     - the block's layout, SRAMs as the platform's abstract cells
-   * - LEF
-     - abstract with pins on M4 and M6 (west and east), M5 and M7 (north), supply pins on M9, obstructions M1 to M7
-   * - Liberty
-     - one timing view per corner (SS, TT, FF), each written in a session with that corner alone
-   * - netlist
-     - the routed netlist with scan chains
-   * - SPEF
-     - extracted parasitics per corner
-   * - SDC
-     - the block's constraints for the ``func`` and ``shift`` modes
+   * - ``file``
+     - file name within the revision's folder
+   * - ``bytes``
+     - size
+   * - ``sha256``
+     - SHA-256 of the file
+   * - ``commit``
+     - commit of the project that the file was built from
+   * - ``run``
+     - the run name given as ``HANDOFF_RUN``
 
 Clocks and resets
 -----------------
@@ -75,10 +190,6 @@ its share within its own limit.
 Timing at the top
 -----------------
 
-- The Liberty views were written from the block's SDC without its
-  ``set_driving_cell`` lines, because the timing model would otherwise count
-  the clock port's driver into every arc and report hold at the top better
-  than it is.
 - Each view was written with its own corner alone. In run layout_r3 the
   fast view's clock-to-output for ``egr_valid`` is 207 to 342 ps over its
   slew range, against 386 to 694 ps in the slow view.

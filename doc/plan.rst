@@ -9,8 +9,9 @@ writes of up to 256 bytes into the PCIe clock domain (1.0 GHz), released
 against posted credits. A 576-bit receive DMA bus crosses the block through
 two flop stages on ``clk_pcie``. The chip has two copies, one per host port.
 
-The block is hardened flat on ASAP7 with 19 SRAMs (``fakeregfile_64x64``)
-and about 49,000 placed cells. The ports, registers and outcomes are in the
+The block is hardened flat on ASAP7 with 19 SRAMs (``fakeregfile_64x64``).
+It was planned at about 49,000 placed cells and measures 65,980 (run
+layout_r8, see Measured size). The ports, registers and outcomes are in the
 interface specification (Estevan-WCE interface specification). This plan is
 the specification of the structure, clocking and floorplan behind them.
 
@@ -98,6 +99,44 @@ registers), which placed as about 59,000 cells without taps, well over the
 16,000 registers. We therefore set ``OPEN_LINES`` to 24, the value nearest
 to the plan, which synthesizes to 46,783 cells. Only the combining window
 moves with it.
+
+Measured size
+~~~~~~~~~~~~~
+
+The routed block of run layout_r8 holds 65,980 cells without fill and taps.
+Synthesis gives 46,764, placement brings them to 53,888 with the port
+buffers, the ``scan_en`` tree and repair, and the clock trees and hold repair
+add the rest. Hold repair keeps 16 ps at the fast corner for the top level's
+flat timing (Clock tree and scan), which costs most of the hold buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - class (run layout_r8)
+     - cells
+   * - registers (SDFH scan flops)
+     - 15,142
+   * - inverters on register outputs (SDFH has only QN)
+     - 7,144
+   * - hold buffers on scan paths
+     - 3,719
+   * - hold buffers on functional paths
+     - 7,293
+   * - clock tree buffers and inverters (38 of them for SRAM clock pins)
+     - 793
+   * - clock gates
+     - 66
+   * - ``scan_en`` tree buffers and inverters
+     - 867
+   * - port buffers
+     - 2,447
+   * - SRAMs
+     - 19
+   * - other logic and repair
+     - 28,490
+   * - total
+     - 65,980
 
 Clocks and resets
 -----------------
@@ -359,6 +398,17 @@ location after the first global placement. SDFH has only QN, so chains
 invert. Chains never mix clocks, no chain ends on a synchronizer's first
 stage, and ``scan_en`` has its own buffer tree and drives the clock gates'
 test enable.
+
+Hold margin. A flat timing run at the top reads hold inside a block 4 to
+6 ps worse than the block alone, so the block keeps at least 6 ps at FF on
+every path, scan paths included. Repair after the clock tree and at global
+route aims at 16 ps on estimated wires. Routing took up to 13 ps of that
+from a few port paths (run layout_r6), so after detailed routing the wires
+are extracted and every endpoint under 10 ps is repaired again. Sign-off
+reads hold up to 3.3 ps below our extraction, which leaves at least 6 ps.
+In sign-off of run layout_r8 the worst hold at FF is +10.3 ps on a
+functional path (``ing_valid`` into ``i0_valid``) and +11.7 ps on a scan
+path (``scan_in[22]`` into an SI pin).
 
 B0 provisions
 -------------

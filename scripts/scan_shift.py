@@ -22,6 +22,7 @@ CHAIN_LIMIT = 600
 PAYLOAD_CYCLES = 160
 SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_(R|L|SL)$")
 SYNC_FIRST_STAGE = re.compile(r"\.first_stage\$_DFF_P_$")
+PHYSICAL_ONLY = re.compile(r"^(FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(R|L|SL)$")
 SIMULATION_HOOK = os.environ.get("CHECK_SIMULATOR") or str(ROOT / "tools" / "simulate.sh")
 
 
@@ -51,6 +52,7 @@ class Netlist:
     def __init__(self, path):
         self.ports = {}            # bit name -> direction
         self.instances = {}        # name -> (cell, {pin: [bits]})
+        self.physical_only = 0
         self.alias = {}
         self.top = None
         self.parse(path)
@@ -160,6 +162,11 @@ class Netlist:
                 end += 1
             pins[pin] = self.bits(body[index + 3:end])
             index = end + 1
+        # Fill and decap cells of the routed netlist have no connection and no
+        # Liberty view.
+        if not pins and PHYSICAL_ONLY.match(cell):
+            self.physical_only += 1
+            return
         self.instances[name] = (cell, pins)
 
 
@@ -406,8 +413,22 @@ def cell_model_file(work, cells_used):
 
 
 # SIMULATION
+PHYSICAL_LINE = re.compile(r"^\s*(?:FILLER|DECAP|TAPCELL)\w*_ASAP7_75t_(?:R|L|SL)\s+\S+\s*\(\s*\)\s*;[ \t]*\n", re.M)
+
+
+def logic_netlist(work, netlist):
+    """The netlist without the fill and decap cells, which the simulator has no model of."""
+    text = Path(netlist).read_text()
+    if not PHYSICAL_LINE.search(text):
+        return Path(netlist).resolve()
+    copy = work / "netlist_logic.v"
+    copy.write_text(PHYSICAL_LINE.sub("", text))
+    return copy
+
+
 def run_simulation(work, netlist, models, macros, timeout):
     file_list = work / "files.f"
+    netlist = logic_netlist(work, netlist)
     file_list.write_text("\n".join([
         f"+incdir+{work}",
         str(models),
@@ -483,7 +504,8 @@ def main():
         print(f"SCAN FAIL: {error}")
         return 1
 
-    print(f"netlist {args.netlist}: {len(netlist.instances)} cells, {scan_flops} scan flops, "
+    print(f"netlist {args.netlist}: {len(netlist.instances)} cells "
+          f"({netlist.physical_only} fill and decap cells without connections left out), {scan_flops} scan flops, "
           f"{sum(len(c['flops']) for c in chains)} on chains, {sync_count} synchronizer first stages, "
           f"{enables} scan enables traced")
     print(f"{'chain':>5} {'clock':>8} {'length':>6} {'inverts':>7}  last flop")
