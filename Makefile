@@ -116,11 +116,16 @@ $(VIEWS_STAMP): | $(GDS_STAMP)
 	touch $@
 
 # The whole sign-off needs up to 36 GB, so nothing else should run beside it.
+# A0 is signed off first, then the B0 ECO is made on the A0 layout and signed
+# off in turn.
 signoff: views
 	signoff run signoff/$(DESIGN).toml
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory b0-eco
+	signoff run signoff/$(DESIGN)_b0.toml
+	$(MAKE) --no-print-directory b0-eco-checks
 
 early: place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/placed.def

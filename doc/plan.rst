@@ -420,14 +420,27 @@ closed list and one pending register shared by the pair. A0 prepares for it:
 - Every vector indexed by the barrier's stream (epoch update, stale marking,
   pending and list index, append hold) comes from one stream predecode whose
   two bit-0 lines are kept through synthesis. B0 forces both lines in pair
-  mode.
+  mode. Synthesis merged these lines with ``l_stream[0]``, so they also
+  drive the line compare, ``stream_q``, the slot's stream bit and the epoch
+  bypass compare. The ECO therefore drives the forced lines anew and moves
+  to them only the loads that B0 changes, and the others keep the old net.
 - The epoch bypass select is computed in D and registered, so the pair term
   lands outside the loop.
 - Each slot stores stream bit 0, and the continue test compares it, so lines
   of two streams sharing a list in pair mode are never packed into one TLP.
-- Spare gates stand around ``line_table``, ``order_control`` and
-  ``closed_lists``, and leaf buffers near the configuration registers keep
-  free fanout for the new flop.
+- The ECO takes its cells from the B0 synthesis and places them in free
+  sites, so the A0 layout keeps free sites and spare leaf fanout rather than
+  spare gates, which would serve only a change in the metal layers. A trial
+  of the ECO on the routed layout_r3 and again on layout_r8 settled what is
+  needed (run b0_eco). On layout_r8 the 98 copied cells and two repair cells
+  found free sites within 16 um of their first places with every A0 cell
+  locked, so no cell moved. The area within 10 um of ``order_control``,
+  ``line_table`` and the configuration registers is 38 to 44% free. The
+  ``clk_core`` leaves have at most 64 sinks and 24 on average, and the
+  leaf nearest the configuration registers drives 41. The two new flops
+  joined leaves of 52 and 40 sinks and chains of 500 flops, against the
+  limit of 600. The A0 layout therefore needs nothing more than its
+  placement leaves.
 
 Model check
 -----------

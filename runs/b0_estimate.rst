@@ -40,3 +40,48 @@ for B0.
 This is a count, not a trial ECO. The B0 change itself, its testbench runs
 (set and clear of the bit with lines queued, barriers on both streams of a
 pair, no packing across a pair) and the ECO run are still to come.
+
+Against the ECO
+---------------
+
+The ECO on layout_r8 (run b0_eco) added 100 cells and moved none, twice the
+estimate, and still within the 150 cells allowed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - estimate
+     - ECO
+   * - ``CTRL.PAIR`` flop, write enable, read-back
+     - 3
+     - 6 (the flop, 3 cells of its enable, 2 of the read-back)
+   * - refusal while any slot is in use, its flag and read-back
+     - 26
+     - 47 (the flag flop, 45 cells of its cone, which tests the 64 free-map
+       bits, the closed lists, the pending writes and the append stage, and 1
+       of its read-back)
+   * - forcing the bit-0 predecode lines
+     - 2
+     - 4, and 35 loads moved to the new nets
+   * - pending vector shared by each pair
+     - 16
+     - 32 (both registers of each pair change, one gate each)
+   * - epoch bypass select
+     - 2
+     - 7
+   * - close-port list index
+     - 1
+     - 2 (``app_list[0]`` and ``decrement_list[0]``)
+   * - repair on the new nets (slew buffer, hold buffer)
+     - 0
+     - 2
+   * - cells moved
+     - about 50
+     - 0
+
+The estimate missed the refusal test, which the specification widened to
+every slot and every pending barrier, the second register of each pair's
+pending write, and the merge of the predecode lines with ``l_stream[0]``.
+It overestimated the moved cells: with every A0 cell locked the new cells
+found free sites, so none had to move.

@@ -98,8 +98,8 @@ gds = "$eco/final.gds"
 [frozen]
 start = "$eco/start.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_write_path.u_config_regs.pair_mode*"]
-reason = "B0 adds the pair-mode flop, a new sink of an existing clk_core leaf"
+except = ["u_write_path.u_config_regs.pair_mode*", "u_write_path.u_config_regs.error_status*3*"]
+reason = "B0 adds the CTRL pair-mode flop and the ERR_STATUS refusal flop, each a new sink of an existing clk_core leaf"
 
 [[goal]]
 figure = "eco_cells_added_and_moved"
