@@ -144,6 +144,49 @@ file follows.
    * - ``run``
      - the run name given as ``HANDOFF_RUN``
 
+Revisions A0 and B0
+-------------------
+
+Both revisions ship. B0 is A0 with pair mode (interface specification, Pair
+mode), made as an ECO on the routed A0 layout, so the outline, pins, pin
+order, abstract and clock tree are the same and the chip takes either
+revision's folder without a change to its floorplan or routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - A0
+     - B0
+   * - ``CTRL``
+     - reserved, reads 0, writes ignored
+     - bit 0 ``PAIR``, written only by a write with bits 15:1 at 0
+   * - ``ERR_STATUS``
+     - bits 0 to 2
+     - bit 3 ``CTRL_REFUSED`` as well
+   * - behaviour with ``PAIR`` at 0
+     - as specified
+     - the same port traces as A0, cycle for cycle, in all twelve testbench
+       runs; a mode write while a slot is in use sets ``CTRL_REFUSED``
+   * - cells without fill and taps
+     - 65,980
+     - 66,080 (100 added, none moved)
+   * - setup at SS, hold at FF (sign-off)
+     - +36.0 ps, +10.3 ps
+     - +36.0 ps, +11.7 ps
+   * - loop slack at SS (our report)
+     - 71.7 ps
+     - 70.5 ps
+   * - power on the workload, TT
+     - 156.2 mW
+     - 156.3 mW
+
+Software that never writes ``CTRL``, or writes it with any of bits 15:1 set,
+sees A0's behaviour on either revision. To choose a revision, the chip takes
+that revision's hand-off folder whole; ``make handoff`` fails if the two
+abstracts differ.
+
 Clocks and resets
 -----------------
 
@@ -181,11 +224,32 @@ Interfaces
 Power
 -----
 
-The block's supply pins (VDD, VSS) are on M9. M8 and M9 inside the block
-carry only power, so the chip's M8/M9 grid can continue over it. Static IR
-drop inside the block is budgeted at 3% of the supply per rail, with 1.5 mW
-per SRAM. The drop of the chip's own grid adds to it, so the chip must keep
-its share within its own limit.
+The block's supply pins are its M9 straps, 1.6 um wide at a 6.4 um pitch
+(20 for VDD and 21 for VSS). M8 and M9 inside the block carry only power,
+but the abstract obstructs every layer from M1 to M9 over the whole block,
+so the chip's grid does not run across it. The chip joins the block at its
+M9 pins, from straps that line up with them.
+
+Static IR drop is budgeted at 3% of the 0.7 V supply per rail, with 1.5 mW
+per SRAM, from the chip's bumps to the cells. In sign-off, fed at its M9 pins
+as ideal supplies, the block itself drops as follows (run layout_full_r9,
+A0 at 156 mW on the workload; B0 gives the same figures in run b0_r1_part):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - worst drop in the block
+     - left for the chip's grid
+   * - VDD
+     - 9.2 mV (1.32%)
+     - 1.68% (11.8 mV)
+   * - VSS
+     - 8.5 mV (1.21%)
+     - 1.79% (12.5 mV)
+
+The SRAMs' power is the 1.5 mW each that the specification gives, so these
+figures are estimates.
 
 Timing at the top
 -----------------
@@ -193,9 +257,10 @@ Timing at the top
 - Each view was written with its own corner alone. In run layout_r3 the
   fast view's clock-to-output for ``egr_valid`` is 207 to 342 ps over its
   slew range, against 386 to 694 ps in the slow view.
-- Hold inside the block closes with +5.8 ps (``clk_core``) and +8.8 ps
-  (``clk_pcie``) at FF in sign-off (run layout_full_r4). Both worst paths
-  are scan shift paths into SI pins. Flat timing of a top with its blocks'
-  SPEF can read hold inside a block some picoseconds worse than the block
-  alone, so a flat run at the top should be checked against this margin
-  rather than assumed.
+- Hold inside the block keeps at least 6 ps at FF on every path, for the 4
+  to 6 ps that a flat run at the top reads worse than the block alone. In
+  sign-off of A0 (run layout_full_r9) the worst hold is +10.3 ps on a
+  functional path (``ing_valid`` into ``i0_valid``, ``clk_core``), +11.7 ps
+  on a scan path (``scan_in[22]`` into an SI pin) and +14.7 ps on
+  ``clk_pcie``; B0 reads +11.7 ps. A flat run at the top should still be
+  checked against this margin rather than assume it.

@@ -67,6 +67,42 @@ the detailed placer after repair at global route.
      - 0
      - 60.2%
      - layout_full_r3: every check that ended passes (ir 1.23%), timing audit stopped; layout_full_r4: all items pass, pending rows left; layout_full_r5: SIGNOFF PASS
+   * - ``layout_r6``
+     - views, at the specified outline
+     - +27.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 65.0%
+     - layout_r6_part (all but the slow-corner audit): passes; hold +2.6 ps at FF on one port path into a scan input
+   * - ``layout_r7``
+     - views
+     - +27.9
+     - 0
+     - +15.3
+     - 0
+     - 0
+     - 65.0%
+     - not signed off: the routed hold repair padded ends that met the margin (1,491 buffers)
+   * - ``layout_r8``
+     - views (A0)
+     - +27.7
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 65.0%
+     - layout_r8_record: figures recorded; layout_full_r9 (release): see layout_full_r9.rst
+   * - ``b0_eco``
+     - ECO of B0 on layout_r8, GDS
+     - +27.3
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 65.0%
+     - b0_r1_part (all but mutants and the audit): passes; b0_r1_record: figures recorded
 
 Stage times and memory
 ----------------------
@@ -111,6 +147,33 @@ self-test runs at every ``make final``::
     FAIL thresholds: RVT 55804, LVT 6828, SLVT 5197 of 67829 cells, SLVT 7.7% (limit 5.0%)
     PASS self-test: an SLVT share of 75% is caught
 
+Cell classes
+------------
+
+Counted by ``make layout-reports`` on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold buffers on scan paths
+     - hold buffers on functional paths
+     - inverters on register outputs
+     - clock tree cells
+     - ``scan_en`` tree cells
+   * - ``layout_r3``
+     - 1,761
+     - 4,680
+     - 7,262
+     - 772
+     - 997
+   * - ``layout_r8``
+     - 3,719
+     - 7,293
+     - 7,144
+     - 793
+     - 867
+
 Other records
 -------------
 
@@ -120,5 +183,11 @@ Other records
 - ``mutants.rst``: the mutants that survived and what was done about them.
 - ``layout_full_r4.rst``: the whole sign-off with the timing audit finished,
   the worst paths of each mode, and the verdict of the repeat run.
+- ``layout_r6.rst``: the move to the specified outline and the hold repair
+  on extracted wires (layout_r6 to layout_r8).
+- ``layout_full_r9.rst``: the whole sign-off of A0 at the specified outline.
+- ``b0_eco.rst``: the B0 ECO, its trials and what they decided for A0.
+- ``layout_r8_routed.png`` and ``layout_r8_congestion.png``: the routed A0
+  layout and the global-route congestion map of its clock tree database.
 - The loop slack and the clock-gating check of each stage are in the layout
   records (``layout_r2.rst`` and ``layout_r3.rst``).

@@ -7,57 +7,45 @@ open-line table, keeps per-stream order across barriers and partial writes,
 and drains the lines as memory-write TLPs of up to 256 bytes into `clk_pcie`
 (1.0 GHz), released against posted credits. A 576-bit receive DMA bus passes
 through in two flop stages. It is one flat hard block on ASAP7 with 19
-`fakeregfile_64x64` SRAMs, placed twice on the chip.
+`fakeregfile_64x64` SRAMs, placed twice on the chip. It ships in two
+revisions: A0, and B0, which adds pair mode by an ECO on the routed A0 layout.
 
-![routed layout](doc/layout.png)
+![placement of layout_r8 by unit](doc/layout.png)
+
+The placement of A0 (run `layout_r8`), routing and supplies hidden: the
+line-buffer SRAMs (dark red) and FIFO SRAMs (dark green) in two pairs of
+columns, the write path (yellow) in the north-west, the open-line table
+(green) between and east of the columns, the closed lists (cyan) in the
+south, the drain (magenta), the egress port (purple) in the east and the
+pass-through flops (blue) fenced along the west and east edges. The routed
+layout and the congestion map are in `runs/`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (records in `runs/`).
-`layout_r3` is the routed layout of the frozen RTL. `layout_full_r4` and
-`layout_full_r5` are whole sign-off runs on it, and `runs/signoff.csv` holds
-their recorded figures.
+A0 is the layout of run `layout_r8` and B0 the ECO of run `b0_eco` on it.
+Sign-off figures come from the whole runs named below; flow figures from our
+own reports on extracted wires. `runs/signoff.csv` holds the recorded
+figures of both, and `runs/README.rst` the table of runs.
 
-| target | specification | measured | run |
+| target | specification | A0 | B0 |
 |---|---|---|---|
-| `clk_core` setup, SS with 5% OCV and 35 ps uncertainty | 900 MHz, slack at least 0 | +29.0 ps in sign-off (+19.0 ps in the flow's final report); slack passes in both modes at SS, TT and FF | `layout_full_r4`, `layout_r3` |
-| `clk_pcie` setup, SS | 1.0 GHz, slack at least 0 | +22.3 ps in sign-off (+15.6 ps in the flow) | `layout_full_r4`, `layout_r3` |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +5.8 ps `clk_core`, +8.8 ps `clk_pcie` in sign-off, both on scan paths (+8.3 and +9.0 ps in the flow) | `layout_full_r4`, `layout_r3` |
-| scan shift mode | 100 MHz, 2.0 ns port budgets | setup +7.65 ns, hold +5.8 ps; 32 chains of at most 539 flops shift correctly | `layout_full_r4`, `make scan-sim` |
-| port budgets, drivers and loads | ingress 500/550 ps, egress 450/400 ps, pass-through 450/400 ps | sdc, constrained and exceptions pass; port registers within 10.8 ps (`clk_core`) and 12.6 ps (`clk_pcie`) of the mean clock arrival at SS | `layout_full_r4` |
-| throughput | one combinable write per core cycle | `ingress_accept_pct` 100 | bench run `workload` |
-| SLVT share | at most 25% of cells | 2.1% (1,290 of 61,330) | `layout_r3` |
-| outline | rectangle, west/east edges 1.4 times north/south | core 132.4 x 185.5 um, ratio 1.401 | `trial_synthesis` |
-| starting utilization | 52% | 49.4% (outline sized for 32 entries, see below) | `trial_synthesis` |
-| pin sides | ingress and `rxd_in` west, egress and `rxd_out` east, clocks, resets, scan north | 2,548 pins on their sides | `make check-floorplan` |
-| routing layers | signals M1 to M7, M8 and M9 power only | passes | `layout_full_r4` |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.15% VDD, 1.23% VSS | `layout_full_r4` |
-| clock pin slew at TT | at most 60 ps | 41.3 ps in sign-off (42.0 ps in our clock check) | `layout_full_r4`, `layout_r3` |
-| loop slack kept for B0 | at least 30 ps at SS | 58.2 ps | `layout_r3` |
-| size | about 49,000 placed cells, 19 SRAMs | 61,330 cells without fill and taps, 19 SRAMs | `layout_r3` |
-| coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 100% lines and branches; 96.7% of mutants (95% of control mutants) killed; the two survivors proved equal to the RTL (`runs/mutants.rst`) | `layout_full_r4`, `mutant_proofs` |
-| DRC, LVS, equivalence, gate-level bench | clean | pass | `layout_full_r4` |
-
-## Status
-
-The block is signed off: the whole sign-off of `layout_r3` ended
-`SIGNOFF PASS` in run `layout_full_r5`, with nothing on a pending list
-(`runs/layout_full_r4.rst`). The slow-corner timing audit behind `clocks`,
-`sdc`, `constrained` and `exceptions` takes about 1 hour 40 minutes on this
-layout, so `patience` in the configuration is 6.
-
-- The RTL is frozen at commit 7fed2dd. Changes after it go into `eco/` as
-  patches.
-- The block holds 61,330 cells, about 25% over the planned 49,000, even with
-  `OPEN_LINES` at its lowest accepted value of 24. Most of the excess is the
-  inverters that QN-only scan flops need and 6,400 hold buffers on scan paths
-  (`runs/trial_synthesis.rst`).
-- The outline was derived from the 32-entry synthesis, so the 24-entry block
-  starts at 49.4%. At 52% the 24-entry synthesis gives a core of
-  129.06 x 180.63 um and a die of 133.38 x 184.95 um; the layout moves to it
-  once the outline is fixed in the limits.
-- Still to come: the B0 change (estimated at about 50 cells in
-  `runs/b0_estimate.rst`), its testbench runs, and the ECO run.
+| `clk_core` setup, SS, 5% OCV, 35 ps uncertainty | 900 MHz, slack at least 0 | +37.2 ps | +36.8 ps |
+| `clk_pcie` setup, SS | 1.0 GHz, slack at least 0 | +36.0 ps | +36.0 ps |
+| hold at FF, 8 ps uncertainty | slack at least 0; the block keeps 6 ps for flat timing at the top | +10.3 ps `clk_core` (functional path), +14.7 ps `clk_pcie`; scan paths +11.7 ps | +11.7 ps `clk_core`, +14.7 ps `clk_pcie` |
+| scan shift mode | 100 MHz, 2.0 ns port budgets | setup +7.64 ns; 32 chains of at most 500 flops shift (`make scan-sim`) | the two new flops on chains 20 and 22 (501 flops each); shift passes (`make b0-eco-checks`) |
+| port budgets, drivers and loads | ingress 500/550 ps, egress 450/400 ps, pass-through 450/400 ps | sdc, constrained and exceptions pass | as A0 |
+| throughput | one combinable write per core cycle | `ingress_accept_pct` 100 | 100 |
+| loop slack kept for B0 | at least 30 ps at SS | 71.7 ps (flow) | 70.5 ps (flow) |
+| outline | die's west and east edges 1.4 times north and south; 52% at the start | die 133.38 x 186.84 um (24,921 um2, limit 24,950), ratio 1.4008; core 129.06 x 180.63 um, 52.0% | frozen, the same |
+| pin sides and layers | ingress and `rxd_in` west, egress and `rxd_out` east, the rest north; signals M1 to M7 | 2,548 pins on their sides (`make check-floorplan`) | frozen, the same |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.32% VDD, 1.21% VSS | 1.32% VDD, 1.21% VSS |
+| clock pin slew at TT | at most 60 ps | passes (`clocks`) | passes |
+| SLVT share | at most 25% of cells | 4.0% (2,643 of 65,961) | — |
+| ECO size | at most 150 cells added or moved | — | 100 added, 0 moved, 3 resized; new flops on existing leaves and chains, clock tree frozen |
+| size | about 49,000 placed cells, 19 SRAMs | 65,980 cells without fill and taps (breakdown in the plan, Measured size) | 66,080 |
+| power, workload at TT | — | 156.2 mW | 156.3 mW |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 93.3% and 95% |
+| DRC, LVS, equivalence, gate-level bench | clean | pass | pass |
 
 ## Documents
 
@@ -84,8 +72,12 @@ floorplan and scan check, and ends with a line `ci: N passed, N failed`.
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the layout stages; each is redone only when the content of its inputs changes |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | every stage to GDS, then the whole sign-off and the own checks |
+| `make views` | the A0 timing views of the routed block |
+| `make handoff HANDOFF_RUN=NAME` | hand-off folders of A0 and B0: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, a stand-alone SDC per mode, and a manifest |
+| `make signoff` | every stage to GDS, the whole sign-off of A0 and its own checks, then the B0 ECO, its whole sign-off and its own checks |
+| `make b0-src`, `b0-synth`, `b0-eco` | the B0 RTL (the A0 RTL with `eco/b0/rtl.patch`), its synthesis, and the ECO on the routed A0 layout |
+| `make b0-bench`, `b0-traces`, `b0-eco-checks` | the B0 testbench runs, the A0 port traces held on B0 cycle for cycle, and scan shift and X check on B0 |
+| `make layout-reports` | cell classes, functional and scan hold, room around the units, pictures, congestion map and IR per rail |
 | `make bench` | the testbench's twelve runs in the simulator |
 | `make scan-sim`, `make xcheck`, `make check-cases` | scan shift through every chain, the four-state X check, and the bad inputs each must catch |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
