@@ -36,11 +36,17 @@ handoff: handoff-inputs-A0 handoff-inputs-B0
 	$(MAKE) --no-print-directory handoff-b0
 	python3 scripts/handoff_match.py --same-abstract $(HANDOFF_DIR)/A0/$(DESIGN).lef $(HANDOFF_DIR)/B0/$(DESIGN).lef
 
-handoff-a0: handoff-inputs-A0
+# From a clean checkout the A0 layout and the B0 ECO are built first.
+handoff-a0: gds
+	$(MAKE) --no-print-directory handoff-inputs-A0
 	$(call handoff_revision,A0)
 
-handoff-b0: handoff-inputs-B0
+handoff-b0: gds $(HANDOFF_B0_BASE)/final.def
+	$(MAKE) --no-print-directory handoff-inputs-B0
 	$(call handoff_revision,B0)
+
+build/b0/eco/final.def:
+	$(MAKE) --no-print-directory b0-eco
 
 handoff-inputs-%:
 	@test -n "$(strip $(HANDOFF_RUN))" || { echo "handoff: name the run, as in HANDOFF_RUN=layout_r3"; exit 1; }

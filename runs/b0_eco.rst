@@ -2,7 +2,7 @@ Run b0_eco: the B0 change on the routed A0 layout
 ==================================================
 
 B0 is the frozen A0 RTL with ``eco/b0/rtl.patch``. ``make b0-eco``
-synthesizes it (47,038 cells, 15,144 registers, two more than A0) and copies
+synthesizes it (47,019 cells in sign-off's count, 15,144 registers, two more than A0) and copies
 into the routed A0 database the fan-in cones of the points that
 ``eco/b0/points.txt`` lists: the two new registers (``CTRL.PAIR`` and
 ``ERR_STATUS.CTRL_REFUSED``), 38 changed registers and the two kept
