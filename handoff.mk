@@ -31,7 +31,7 @@ handoff_layout = $(if $(wildcard $(HANDOFF_$(1)_DB)),$(HANDOFF_$(1)_DB),$(HANDOF
 
 .PHONY: handoff handoff-a0 handoff-b0
 
-handoff: handoff-inputs-A0 handoff-inputs-B0
+handoff:
 	$(MAKE) --no-print-directory handoff-a0
 	$(MAKE) --no-print-directory handoff-b0
 	python3 scripts/handoff_match.py --same-abstract $(HANDOFF_DIR)/A0/$(DESIGN).lef $(HANDOFF_DIR)/B0/$(DESIGN).lef

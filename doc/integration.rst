@@ -108,8 +108,8 @@ Building a revision
      - B0 in ``build/handoff/B0``, from the ECO's DEF, netlist and GDS in
        ``build/b0/eco``, and its database where it writes one
    * - ``make handoff HANDOFF_RUN=NAME``
-     - both revisions, then a comparison of their abstracts; it fails at the
-       start when B0's layout is missing
+     - both revisions, then a comparison of their abstracts; from a clean
+       checkout it builds the A0 layout and the B0 ECO first
 
 ``HANDOFF_A0_BASE`` and ``HANDOFF_B0_BASE`` point a revision at another
 layout folder. A revision takes about six minutes on two threads.
