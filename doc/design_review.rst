@@ -39,17 +39,17 @@ First review
      - The B0 pair bit is set while lines are queued, so a later write of the odd stream goes to the shared list and drains ahead of older data.
      - serious
      - The bit can change only while every slot is free; otherwise the write is ignored and flagged.
-     - B0 testbench run (with the B0 change)
+     - B0 run ``pair_config`` (``eco/b0/bench.patch``)
    * - R5
      - In B0, barrier B5 on the partner stream is accepted while B4 waits for stale lines, and drains ahead of them; a one-bit epoch wraps.
      - serious
      - In pair mode the pair shares one pending register and one closed list; a second barrier waits.
-     - Murphi models with the pair bit set; B0 testbench run
+     - Murphi models with the pair bit set; B0 run ``ordering +pair``
    * - R6
      - B0 as first listed needs about 143 cells, leaving nothing for moved cells.
      - serious
-     - One stream predecode with kept bit-0 lines, epoch bypass select registered in D, spare gates.
-     - B0 cell estimate on the A0 netlist (run records)
+     - One stream predecode with kept bit-0 lines, epoch bypass select registered in D, free sites and leaf fanout kept around the units that B0 touches.
+     - B0 cell estimate on the A0 netlist; run ``b0_eco`` (100 cells added, none moved)
    * - R7
      - A PCIe-only reset loses complete writes in the FIFOs while later writes and a barrier of the same stream survive in the core.
      - serious
@@ -132,4 +132,4 @@ Second review
      - In B0 pair mode, full lines 0x1000 of stream 4 and 0x1040 of stream 5 share a list and would be packed into one TLP.
      - serious
      - Each slot stores stream bit 0 in A0, and the continue test compares it.
-     - run ``packing`` (A0 continue rule); B0 testbench run
+     - run ``packing`` (A0 continue rule); B0 run ``packing +pair``

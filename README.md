@@ -47,6 +47,50 @@ figures of both, and `runs/README.rst` the table of runs.
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 93.3% and 95% |
 | DRC, LVS, equivalence, gate-level bench | clean | pass | pass |
 
+## Status
+
+Release 1.0 (`RELEASE.rst`). A0 is the layout of run `layout_r8` at the
+specified outline; its whole sign-off with the release bars is run
+`layout_full_r9` (`runs/layout_full_r9.rst`). B0 is the ECO of run `b0_eco`
+on that layout; its whole sign-off is run `b0_full_r1`
+(`runs/b0_eco.rst`). The figures above come from commit 4ff489f and the
+runs named; `make` rebuilds both layouts from it unchanged (the A0 DEF and
+the B0 DEF were rebuilt and compared byte for byte).
+
+- A0 is signed off: `SIGNOFF PASS estevan_wce: 29 passed; not applicable:
+  frozen, antenna, rebuilt, levels, faults`, with the release bars and the
+  record compared. Its own checks pass on it: the floorplan check (52.0%
+  within one point, die and core ratio within half a row of 1.4), the scan
+  shift through all 32 chains of the routed netlist, the X check, the SLVT
+  share and the clock skew and insertion check.
+- B0: every check but the slow-corner audit and the mutants passed in run
+  `b0_r1_part` (24 checks, the ECO goal at 100 of 150 among them), and its
+  figures are recorded (run `b0_r1_record`). Its whole sign-off, run
+  `b0_full_r1`, had not ended when this was written; until it ends B0 is not
+  signed off. Its own checks pass (`make b0-eco-checks`, `make b0-traces`).
+- Not done: a B0 run with the release bars, and `make signoff` from a clean
+  clone (about five hours for both revisions). `make ci` passed from a clean
+  clone with an empty HOME (834 s); `make handoff` from a clean clone had not
+  ended when this was written.
+
+Still open or weak:
+
+- Size: 65,980 cells against the 49,000 planned (limit 98,000). Hold buffers
+  for the 16 ps margin (11,012) and inverters on QN-only scan flops (7,144)
+  make most of the difference (the plan, Measured size).
+- The A0 testbench's model treats packets accepted more than 8 cycles before
+  a PCIe-domain reset as processed; `reset_pcie` with seeds 33 and 47 fails on
+  that, on A0 and B0 alike. The B0 model has it fixed; the A0 bench, which
+  signs A0 off, is unchanged.
+- B0 mutant survivor 10 (`drain_busy` stuck at 0) moves the cycle from which
+  a mode write is taken. The specification does not fix that cycle, so no
+  test from it can reject the mutant.
+- The hand-off SDC picks one reference pin for the three corners, where
+  sign-off picks one per corner; the difference was not measured.
+- The ECO stage holds no equivalence proof of its own (the checker gave no
+  answer); sign-off's `equiv` proves B0's routed netlist against its
+  synthesis.
+
 ## Documents
 
 - `doc/interface.rst`: ports, packets, TLP format, credits, registers, resets
