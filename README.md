@@ -53,9 +53,9 @@ Release 1.0 (`RELEASE.rst`). A0 is the layout of run `layout_r8` at the
 specified outline; its whole sign-off with the release bars is run
 `layout_full_r9` (`runs/layout_full_r9.rst`). B0 is the ECO of run `b0_eco`
 on that layout; its whole sign-off is run `b0_full_r1`
-(`runs/b0_eco.rst`). The figures above come from commit 4ff489f and the
-runs named; `make` rebuilds both layouts from it unchanged (the A0 DEF and
-the B0 DEF were rebuilt and compared byte for byte).
+(`runs/b0_eco.rst`). The figures above come from the runs named, on layouts
+built from commit 4ff489f; `make` rebuilds both from it unchanged (the A0
+DEF and the B0 DEF were rebuilt and compared byte for byte).
 
 - A0 is signed off: `SIGNOFF PASS estevan_wce: 29 passed; not applicable:
   frozen, antenna, rebuilt, levels, faults`, with the release bars and the
