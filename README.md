@@ -39,7 +39,7 @@ figures of both, and `runs/README.rst` the table of runs.
 | outline | die's west and east edges 1.4 times north and south; 52% at the start | die 133.38 x 186.84 um (24,921 um2, limit 24,950), ratio 1.4008; core 129.06 x 180.63 um, 52.0% | frozen, the same |
 | pin sides and layers | ingress and `rxd_in` west, egress and `rxd_out` east, the rest north; signals M1 to M7 | 2,548 pins on their sides (`make check-floorplan`) | frozen, the same |
 | static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.32% VDD, 1.21% VSS | 1.32% VDD, 1.21% VSS |
-| clock pin slew at TT | at most 60 ps | passes (`clocks`) | passes |
+| clock pin slew at TT | at most 60 ps | 41.4 ps | passes (`clocks`) |
 | SLVT share | at most 25% of cells | 4.0% (2,643 of 65,961) | — |
 | ECO size | at most 150 cells added or moved | — | 100 added, 0 moved, 3 resized; new flops on existing leaves and chains, clock tree frozen |
 | size | about 49,000 placed cells, 19 SRAMs | 65,980 cells without fill and taps (breakdown in the plan, Measured size) | 66,080 |
