@@ -365,8 +365,11 @@ east.
   ten FIFO SRAMs in two columns east of it. Lane ``k`` of the line buffer is
   at the height of lane ``k`` of the data FIFO. SRAM pins face the logic that
   they serve, and columns are flush with the core edge or keep 10 um channels.
-- ``line_table`` sits next to the ingress address pins in the north-west,
-  away from the ``rxd_`` band.
+- ``line_table`` was planned next to the ingress address pins in the
+  north-west, away from the ``rxd_`` band. The placer puts its entries
+  between the line-buffer and FIFO columns and east of them, with the write
+  pipeline in the north-west (run layout_r8, the README's picture); the loop
+  still closes with 71.7 ps at SS.
 - Ingress pins and ``rxd_in`` are on the west edge, egress, credits and
   ``rxd_out`` on the east edge, in two bands: the ingress or egress band to
   the north, ``rxd_`` to the south, on M4 and M6. Clocks, resets and scan are
