@@ -101,3 +101,23 @@ Checks
 - The B0 sign-off configuration (``signoff/estevan_wce_b0.toml``) freezes
   ports, pins, pin order, outline and clock tree against the A0 DEF, except
   the two new flops, and has the goal of at most 150 cells added plus moved.
+
+Sign-off
+--------
+
+Run b0_r1_part passed every check but the mutants and the slow-corner audit
+(24 checks, ``frozen`` and the ECO goal at 100 of 150 among them), and run
+b0_r1_record recorded B0's figures. The whole run b0_full_r1 then passed 25
+checks, the mutants among them (90% of all and of control mutants by the
+design's own bench alone, with survivors 10, 19 and 109), and failed on the
+four checks of the audit::
+
+    ERROR sdc          0 of 1 items passed, 4619 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    SIGNOFF FAIL estevan_wce_b0 (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions
+
+The B0 configuration had been written without the ``patience = 6`` of the A0
+one, so the audit, which takes well over an hour a mode on this layout, was
+stopped at its default time-out. The setting was added and the whole run
+repeated as b0_full_r2.
+

@@ -1,6 +1,10 @@
 include = "signoff/estevan_wce.limits.toml"
 name = "estevan_wce_b0"
 design = "build/b0/design.json"
+# The slow-corner timing audit traces each of the 2,548 ports on its own,
+# before and after the exceptions, in each mode: about 1.5 s a port on the
+# routed 66,000-cell layout, so over an hour a mode.
+patience = 6
 
 # MODES
 [[mode]]

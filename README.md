@@ -52,7 +52,7 @@ figures of both, and `runs/README.rst` the table of runs.
 Release 1.0 (`RELEASE.rst`). A0 is the layout of run `layout_r8` at the
 specified outline; its whole sign-off with the release bars is run
 `layout_full_r9` (`runs/layout_full_r9.rst`). B0 is the ECO of run `b0_eco`
-on that layout; its whole sign-off is run `b0_full_r1`
+on that layout; its whole sign-off is run `b0_full_r2`
 (`runs/b0_eco.rst`). The figures above come from the runs named, on layouts
 built from commit 4ff489f; `make` rebuilds both from it unchanged (the A0
 DEF and the B0 DEF were rebuilt and compared byte for byte).
@@ -63,11 +63,13 @@ DEF and the B0 DEF were rebuilt and compared byte for byte).
   within one point, die and core ratio within half a row of 1.4), the scan
   shift through all 32 chains of the routed netlist, the X check, the SLVT
   share and the clock skew and insertion check.
-- B0: every check but the slow-corner audit and the mutants passed in run
-  `b0_r1_part` (24 checks, the ECO goal at 100 of 150 among them), and its
-  figures are recorded (run `b0_r1_record`). Its whole sign-off, run
-  `b0_full_r1`, had not ended when this was written; until it ends B0 is not
-  signed off. Its own checks pass (`make b0-eco-checks`, `make b0-traces`).
+- B0 is not signed off yet. Its whole run `b0_full_r1` passed 25 checks,
+  the ECO goal (100 of 150), `frozen`, `equiv`, `slack`, `drc`, `lvs`,
+  `ir` and the mutants among them, and stopped on the four checks of the
+  slow-corner audit at their default time-out, since the B0 configuration
+  lacked the `patience = 6` of A0's. The repeat with the setting, run
+  `b0_full_r2`, had not ended when this was written. B0's own checks pass
+  (`make b0-eco-checks`, `make b0-traces`).
 - Not done: a B0 run with the release bars, and `make signoff` from a clean
   clone (about five hours for both revisions). `make ci` passed from a clean
   clone with an empty HOME (834 s). `make handoff` from a clean clone (commit
