@@ -102,7 +102,7 @@ the detailed placer after repair at global route.
      - 0
      - 0
      - 65.0%
-     - b0_r1_part (all but mutants and the audit): passes; b0_r1_record: figures recorded; b0_full_r1: 25 checks pass, the audit timed out (patience missing); b0_full_r2: repeat with patience 6
+     - b0_r1_part (all but mutants and the audit): passes; b0_r1_record: figures recorded; b0_full_r1: 25 checks pass, the audit timed out (patience missing); b0_full_r2: SIGNOFF PASS, recorded
 
 Stage times and memory
 ----------------------

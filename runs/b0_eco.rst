@@ -121,3 +121,14 @@ one, so the audit, which takes well over an hour a mode on this layout, was
 stopped at its default time-out. The setting was added and the whole run
 repeated as b0_full_r2.
 
+Run b0_full_r2 repeated the whole sign-off with ``--record`` and ended::
+
+    PASS  mutants      2 of 2 items passed, 2328 s
+    PASS  exceptions   3 of 3 items passed, 6306 s
+    PASS  clocks       16 of 16 items passed, 6308 s
+    PASS  constrained  19 of 19 items passed, 6308 s
+    PASS  sdc          21 of 21 items passed, 6313 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS estevan_wce_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+

@@ -24,9 +24,13 @@ estevan_wce_b0,cell_area_um2,10545.2
 estevan_wce_b0,core_area_um2,23312.1
 estevan_wce_b0,die_area_um2,24920.7
 estevan_wce_b0,eco_cells_added_and_moved,100
+estevan_wce_b0,excepted_endpoints,124
+estevan_wce_b0,exceptions,8
 estevan_wce_b0,hold_slack_ns,0.011676
+estevan_wce_b0,max_delays_ns,1
 estevan_wce_b0,period_ns,1.111
 estevan_wce_b0,power_mw,156.251
 estevan_wce_b0,setup_slack_ns,0.036033
 estevan_wce_b0,synth_cells,47019
+estevan_wce_b0,timed_endpoints,67078
 estevan_wce_b0,wire_length_um,636376

@@ -39,12 +39,12 @@ figures of both, and `runs/README.rst` the table of runs.
 | outline | die's west and east edges 1.4 times north and south; 52% at the start | die 133.38 x 186.84 um (24,921 um2, limit 24,950), ratio 1.4008; core 129.06 x 180.63 um, 52.0% | frozen, the same |
 | pin sides and layers | ingress and `rxd_in` west, egress and `rxd_out` east, the rest north; signals M1 to M7 | 2,548 pins on their sides (`make check-floorplan`) | frozen, the same |
 | static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.32% VDD, 1.21% VSS | 1.32% VDD, 1.21% VSS |
-| clock pin slew at TT | at most 60 ps | 41.4 ps | passes (`clocks`) |
+| clock pin slew at TT | at most 60 ps | 41.4 ps | 41.4 ps |
 | SLVT share | at most 25% of cells | 4.0% (2,643 of 65,961) | — |
 | ECO size | at most 150 cells added or moved | — | 100 added, 0 moved, 3 resized; new flops on existing leaves and chains, clock tree frozen |
 | size | about 49,000 placed cells, 19 SRAMs | 65,980 cells without fill and taps (breakdown in the plan, Measured size) | 66,080 |
 | power, workload at TT | — | 156.2 mW | 156.3 mW |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 93.3% and 95% |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 93.3% and 95% (with the extra bench) |
 | DRC, LVS, equivalence, gate-level bench | clean | pass | pass |
 
 ## Status
@@ -63,12 +63,11 @@ DEF and the B0 DEF were rebuilt and compared byte for byte).
   within one point, die and core ratio within half a row of 1.4), the scan
   shift through all 32 chains of the routed netlist, the X check, the SLVT
   share and the clock skew and insertion check.
-- B0 is not signed off yet. Its whole run `b0_full_r1` passed 25 checks,
-  the ECO goal (100 of 150), `frozen`, `equiv`, `slack`, `drc`, `lvs`,
-  `ir` and the mutants among them, and stopped on the four checks of the
-  slow-corner audit at their default time-out, since the B0 configuration
-  lacked the `patience = 6` of A0's. The repeat with the setting, run
-  `b0_full_r2`, had not ended when this was written. B0's own checks pass
+- B0 is signed off: `SIGNOFF PASS estevan_wce_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, its figures recorded
+  (run `b0_full_r2`), with the ECO goal at 100 of 150 and the clock tree,
+  pins and outline frozen against A0. The first whole run, `b0_full_r1`,
+  had stopped on the slow-corner audit at its default time-out, since the B0
+  configuration lacked the `patience = 6` of A0's. B0's own checks pass
   (`make b0-eco-checks`, `make b0-traces`).
 - Not done: a B0 run with the release bars, and `make signoff` from a clean
   clone (about five hours for both revisions). `make ci` passed from a clean
@@ -104,6 +103,7 @@ Still open or weak:
   cover them.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs and a record of each run that decided something.
+- `RELEASE.rst`: the release note of release 1.0.
 
 ## Building and testing
 
