@@ -22,10 +22,14 @@ layout and the congestion map are in `runs/`.
 
 ## Targets and results
 
-A0 is the layout of run `layout_r8` and B0 the ECO of run `b0_eco` on it.
-Sign-off figures come from the whole runs named below; flow figures from our
-own reports on extracted wires. `runs/signoff.csv` holds the recorded
-figures of both, and `runs/README.rst` the table of runs.
+A0 is the layout of run `layout_r8` and B0 the ECO of run `b0_eco` on it,
+both built from commit 4ff489f. In the A0 column, sign-off figures come from
+run `layout_full_r9`; in the B0 column from run `b0_full_r2`. Figures marked
+(flow) come from our own reports on extracted wires of `layout_r8` and
+`b0_eco`, the scan shift and floorplan figures from the make targets named,
+and the cell counts from `make layout-reports` on `layout_r8`.
+`runs/signoff.csv` holds the recorded figures of both, and `runs/README.rst`
+the table of runs.
 
 | target | specification | A0 | B0 |
 |---|---|---|---|
@@ -92,6 +96,12 @@ Still open or weak:
 - The ECO stage holds no equivalence proof of its own (the checker gave no
   answer); sign-off's `equiv` proves B0's routed netlist against its
   synthesis.
+- The B0 mutant survivors 19 and 109 are the A0 ones, in a file that B0
+  changes; their proofs (run `mutant_proofs`) were made on the A0 RTL and
+  were not repeated on B0.
+- The limits' comment gives the die as 133.38 x 186.73 um, which is not a
+  whole number of rows; the die is 186.84 um tall (692 rows), and the area
+  goal (at most 24,950 um2) passes with 24,921 um2.
 
 ## Documents
 
