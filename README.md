@@ -75,7 +75,7 @@ DEF and the B0 DEF were rebuilt and compared byte for byte).
   (`make b0-eco-checks`, `make b0-traces`).
 - Not done: a B0 run with the release bars, and `make signoff` from a clean
   clone (about five hours for both revisions). `make ci` passed from a clean
-  clone with an empty HOME (834 s). `make handoff` from a clean clone (commit
+  clone with an empty HOME (commit 4807161, 961 s). `make handoff` from a clean clone (commit
   12d07e2) rebuilt A0 and the B0 ECO, whose DEFs equal the signed-off ones
   byte for byte, and wrote both hand-off folders in 25 minutes.
 
