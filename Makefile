@@ -43,7 +43,7 @@ GDS_STAMP       := $(BUILD_DIR)/stamps/gds.$(GDS_HASH)
 VIEWS_STAMP     := $(BUILD_DIR)/stamps/views.$(VIEWS_HASH)
 
 .PHONY: synth floorplan place equiv early check-floorplan ci-flow ci-signoff ci bench model clean
-.PHONY: cts route final gds views signoff
+.PHONY: cts route final gds views signoff signoff-a0 signoff-b0
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -117,14 +117,23 @@ $(VIEWS_STAMP): | $(GDS_STAMP)
 
 # The whole sign-off needs up to 36 GB, so nothing else should run beside it.
 # A0 is signed off first, then the B0 ECO is made on the A0 layout and signed
-# off in turn.
-signoff: views
-	signoff run signoff/$(DESIGN).toml
+# off in turn. Each half also runs alone (signoff-a0, signoff-b0). The release
+# bars apply by default: every figure is compared with runs/signoff.csv and an
+# open item fails. SIGNOFF_FLAGS= gives a plain run.
+SIGNOFF_FLAGS ?= --release
+signoff:
+	$(MAKE) --no-print-directory signoff-a0
+	$(MAKE) --no-print-directory signoff-b0
+
+signoff-a0: views
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory check-floorplan
+
+signoff-b0: views
 	$(MAKE) --no-print-directory b0-eco
-	signoff run signoff/$(DESIGN)_b0.toml
+	signoff run signoff/$(DESIGN)_b0.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory b0-eco-checks
 
 early: place
