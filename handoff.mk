@@ -109,3 +109,22 @@ define handoff_sdc_check
 	  --slacks $(call handoff_work,$(1))/$(2)_reference.slack $(call handoff_work,$(1))/$(2)_alone.slack \
 	  --slacks $(call handoff_work,$(1))/$(2)_reference.slack $(foreach corner,slow typical fast,$(call handoff_work,$(1))/$(2)_alone_$(corner).slack)
 endef
+
+# REFERENCE PINS BY CORNER
+# Sign-off reads the project's constraints with one corner loaded, so their
+# reference pins are chosen for that corner; the stand-alone SDC keeps one pin
+# for the three. This measures the port slacks of the two, corner by corner,
+# on a revision whose hand-off folder exists (make handoff-corners-A0).
+define handoff_corner_reference
+$(call handoff_timing,$(3),reference,constraints/$(2).sdc,$(call handoff_work,$(1))/$(2)_reference_$(3),$(call handoff_out,$(1)))
+
+endef
+
+handoff-corners-%:
+	@test -f $(call handoff_out,$*)/MANIFEST.txt || { echo "handoff-corners: no hand-off folder for $*; run make handoff first"; exit 1; }
+	$(foreach mode,func shift,$(foreach corner,slow typical fast,$(call handoff_corner_reference,$*,$(mode),$(corner))))
+	python3 scripts/handoff_corners.py --self-test
+	python3 scripts/handoff_corners.py $(foreach mode,func shift,$(foreach corner,slow typical fast,\
+	  --pair $(mode) $(corner) $(call handoff_work,$*)/$(mode)_reference_$(corner).slack $(call handoff_work,$*)/$(mode)_alone_$(corner).slack)) \
+	  > $(call handoff_work,$*)/corners.txt || { cat $(call handoff_work,$*)/corners.txt; exit 1; }
+	cat $(call handoff_work,$*)/corners.txt
