@@ -17,3 +17,14 @@ b0-src:
 
 b0-synth: b0-src
 	$(MAKE) --no-print-directory synth BUILD_DIR=build/b0 RTL_FILES="$(B0_SYNTH_FILES)"
+
+# MUTANT PROOFS ON B0
+# B0's drain scheduler is A0's with one more output, busy. Sign-off's mutants
+# on B0 leave the A0 survivors 19 and 109; each is built from its patch on
+# B0's copy and proved equal with busy compared too, and the bad mutant must
+# be found different (exit 1). About 30 minutes, outside CI.
+.PHONY: b0-mutant-proofs
+b0-mutant-proofs: b0-src
+	MUTANT_RTL=$(B0_SRC)/rtl MUTANT_TAG=b0_ $(MUTANT_PROOF) 19
+	MUTANT_RTL=$(B0_SRC)/rtl MUTANT_TAG=b0_ $(MUTANT_PROOF) 109
+	status=0; MUTANT_RTL=$(B0_SRC)/rtl MUTANT_TAG=b0_ $(MUTANT_PROOF) bad || status=$$?; test $$status -eq 1
