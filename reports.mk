@@ -1,7 +1,7 @@
 # LAYOUT REPORTS
 REPORT_BASE    ?= build/estevan_wce
 REPORT_DIR     ?= $(REPORT_BASE)/reports
-REPORT_SIGNOFF ?= build/signoff/layout_full_r5
+REPORT_SIGNOFF ?= build/signoff/$(DESIGN)
 REPORT_THREADS ?= 2
 REPORT_TIMER   ?= openroad -threads $(REPORT_THREADS)
 
