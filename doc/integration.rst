@@ -79,9 +79,7 @@ helper procedure, and every port delay is a number. The project's constraints
 set port budgets against the mean clock arrival at the block's registers.
 The written files carry this as ``-reference_pin`` on the clock pin of one
 register for each clock, the one nearest the mean at SS, TT and FF together,
-so that a timer with the netlist and SPEF finds the same budgets. Sign-off
-chooses that pin for each corner on its own, so the budgets at a single corner
-can differ slightly from sign-off's; we have not measured by how much. The
+so that a timer with the netlist and SPEF finds the same budgets. The
 ``set_driving_cell`` lines name no library, so each file reads at any single
 corner.
 
@@ -89,8 +87,24 @@ Before the manifest is written, each mode's file is read alone into fresh
 sessions with the hand-off netlist and SPEF, once at the three corners
 together and once at each corner by itself. Every port delay, the worst setup
 and hold slack at every port, and the worst register slack of each clock must
-equal what the project's constraints give on the same netlist and SPEF. In
-run layout_r3 that was 5,090 port delays and 5,097 slack values in each mode.
+equal what the project's constraints give on the same netlist and SPEF with
+the three corners loaded. In run handoff_r4 that was 5,090 port delays and
+5,097 slack values in each mode of each revision.
+
+Sign-off reads the project's constraints with one corner loaded, and so
+picks the reference pin for that corner alone. ``make handoff-corners-A0``
+(and ``-B0``) measures what that changes: it reads the project's
+constraints at each corner by itself and compares each port's slack with the
+stand-alone file's at that corner. In run handoff_r4 (``runs/handoff_r4.rst``)
+a port's slack moved by up to 25.7 ps at SS, 8.3 ps at TT and 14.4 ps at FF
+in A0, and by up to 16.6, 14.5 and 5.9 ps in B0, in both directions. Moves
+over 5 ps were on ``scan_out``, ``ing_rd_data`` and a few ingress controls,
+and on ``egr_data`` (A0 at FF, B0 at TT) and ``egr_hdr`` (B0 at TT). The worst port slack of each corner moved by
+at most 3.3 ps (hold at SS, A0: 28.70 ps in sign-off's reading, 25.46 ps with
+the stand-alone file). It was lower with the stand-alone file, the more
+cautious reading, except for setup at FF, where that file reads 0.18 ps (A0)
+and 0.03 ps (B0) higher. Every port slack stays positive at every corner with
+either reading; the least is 11.07 ps (hold at FF, B0).
 
 Building a revision
 ~~~~~~~~~~~~~~~~~~~

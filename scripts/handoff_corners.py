@@ -54,13 +54,13 @@ def compare(per_corner_path, alone_path):
 
 
 def table(rows):
-    lines = ["mode   corner   check  ports  changed  alone minus per-corner, ps (port)            worst port slack, ps",
-             "                                       lowest                highest             per-corner   alone"]
+    lines = ["mode   corner   check  ports  changed  alone minus per-corner, ps (port)                   worst port slack, ps",
+             "                                       lowest                    highest                 per-corner   alone"]
     for mode, corner, result in rows:
         for side, label in (("max", "setup"), ("min", "hold")):
             r = result[side]
             lines.append(f"{mode:6} {corner:8} {label:6} {r['ports']:5}  {r['changed']:7}  "
-                         f"{r['low'][0]:+8.2f} {r['low'][1]:12.12} {r['high'][0]:+8.2f} {r['high'][1]:12.12} "
+                         f"{r['low'][0]:+8.2f} {r['low'][1]:16} {r['high'][0]:+8.2f} {r['high'][1]:16} "
                          f"{r['worst_corner']:10.2f} {r['worst_alone']:8.2f}")
     return "\n".join(lines)
 
