@@ -69,3 +69,30 @@ What the proofs leave out:
   ``drain_scheduler`` alone found mutant 19 different, as expected:
   ``header_in`` bit 36 (``h_last_be[0]``) changes in cycles without
   ``header_push``.
+
+B0
+--
+
+Sign-off's mutation check on B0 (run b0_full_r2) left survivor 10, new with
+B0 and listed in the README, and the A0 survivors 19 and 109, in
+``drain_scheduler.sv``, which B0 changes: it adds the output ``busy``
+(``tlp_open``, ``f1_valid``, ``p_valid``, ``d_valid`` or ``h_valid``).
+Run b0_mutant_proofs is one ``make b0-mutant-proofs`` (40 minutes 15
+seconds on two threads). It applies the same patches to B0's copy of the
+drain and repeats the proofs above with ``busy`` compared as well, on both
+sides of each proof:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result on B0
+   * - 19
+     - no answer from equivalence checking (budget used at 654 s); proved by PDR
+   * - 109
+     - no answer from equivalence checking (budget used at 835 s); proved by PDR
+   * - bad
+     - not equivalent, found by equivalence checking (exit 1)
+
+What these proofs leave out is as for A0. Survivor 10 (``drain_busy`` stuck
+at 0) has no proof and no test; the README says why.
