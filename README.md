@@ -92,13 +92,13 @@ Still open or weak:
   a mode write is taken. The specification does not fix that cycle, so no
   test from it can reject the mutant.
 - The hand-off SDC picks one reference pin for the three corners, where
-  sign-off picks one per corner; the difference was not measured.
+  sign-off picks one per corner. Measured in run `handoff_r4`
+  (`runs/handoff_r4.rst`): single port slacks move by up to 25.7 ps, the
+  worst port slack of a corner by up to 3.3 ps, and every port slack stays
+  positive with either reading (integration notes, Constraints).
 - The ECO stage holds no equivalence proof of its own (the checker gave no
   answer); sign-off's `equiv` proves B0's routed netlist against its
   synthesis.
-- The B0 mutant survivors 19 and 109 are the A0 ones, in a file that B0
-  changes; their proofs (run `mutant_proofs`) were made on the A0 RTL and
-  were not repeated on B0.
 - The limits' comment gives the die as 133.38 x 186.73 um, which is not a
   whole number of rows; the die is 186.84 um tall (692 rows), and the area
   goal (at most 24,950 um2) passes with 24,921 um2.
@@ -139,6 +139,8 @@ floorplan and scan check, and ends with a line `ci: N passed, N failed`.
 | `make scan-sim`, `make xcheck`, `make check-cases` | scan shift through every chain, the four-state X check, and the bad inputs each must catch |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make mutant-proofs` | proofs that the two mutant survivors equal the RTL, and that a bad mutant is caught (outside CI, about 26 minutes) |
+| `make b0-mutant-proofs` | the same on B0's copy of the drain (outside CI, about 40 minutes) |
+| `make handoff-corners-A0`, `-B0` | after `make handoff`: each port's slack with the stand-alone SDC against the project's constraints read one corner at a time |
 
 Needed on the machine: the `signoff` command, which is the project's
 sign-off (only `SIGNOFF PASS` signs the block off), OpenROAD-flow-scripts
