@@ -12,3 +12,8 @@ export CHECK_SIMULATOR SIMULATOR CHECK_THREADS CHECK_SEED
 # no answer.
 MUTANT_PROOF ?= $(CURDIR)/tools/mutant_proof.sh
 export MUTANT_PROOF
+
+# EQUIVALENCE VERDICTS
+# Passes only on the verdict expected (equivalent or different) in a job
+# folder of the equivalence macro.
+EQUIV_VERDICT ?= $(CURDIR)/tools/equiv_verdict.sh
