@@ -26,3 +26,37 @@ mutant-proofs:
 	$(MUTANT_PROOF) 19
 	$(MUTANT_PROOF) 109
 	status=0; $(MUTANT_PROOF) bad || status=$$?; test $$status -eq 1
+
+# EQUIVALENCE OF ROUTED NETLISTS
+# A netlist is compared with its reference as equiv compares the placed one
+# (scan_out left out, scan_en at 0, the synthesis stages as hints), in a
+# folder of its own. Each comparison is also run on a copy of the netlist
+# with its first AND gate made an OR, which must be found different.
+.PHONY: routed-equiv equivalence-run
+equivalence-run:
+	$(equivalence)
+
+# $(1) folder, $(2) netlist, $(3) reference sources, $(4) synthesis stages
+define equiv_step
+	rm -rf $(1) && mkdir -p $(1)/synth
+	cp $(2) $(1)/placed.v
+	cp -r $(4) $(1)/synth/stages
+	$(MAKE) --no-print-directory equivalence-run BUILD_DIR=$(1) RTL_FILES="$(3)"
+endef
+
+define equiv_bad_step
+	rm -rf $(1) && mkdir -p $(1)/synth
+	python3 -c 'import re, sys; text, n = re.subn(r"\bAND2x2_ASAP7_75t_R\b", "OR2x2_ASAP7_75t_R", open(sys.argv[1]).read(), count=1); \
+	  assert n == 1, "no AND gate to change"; open(sys.argv[2], "w").write(text)' $(2) $(1)/placed.v
+	cp -r $(4) $(1)/synth/stages
+	-$(MAKE) --no-print-directory equivalence-run BUILD_DIR=$(1) RTL_FILES="$(3)"
+	$(EQUIV_VERDICT) $(1)/equiv different
+endef
+
+# A0's routed netlist against the A0 RTL, outside CI (sign-off's equiv
+# compares it with the synthesis netlist). About 3 minutes.
+ROUTED_EQUIV_DIR ?= build/routed_equiv
+routed-equiv:
+	@test -f $(BUILD_DIR)/final.v || { echo "routed-equiv: no routed netlist $(BUILD_DIR)/final.v; run make final"; exit 1; }
+	$(call equiv_step,$(ROUTED_EQUIV_DIR)/routed,$(BUILD_DIR)/final.v,$(RTL_FILES),$(BUILD_DIR)/synth/stages)
+	$(call equiv_bad_step,$(ROUTED_EQUIV_DIR)/bad,$(BUILD_DIR)/final.v,$(RTL_FILES),$(BUILD_DIR)/synth/stages)

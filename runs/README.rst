@@ -187,6 +187,10 @@ Other records
   on extracted wires (layout_r6 to layout_r8).
 - ``layout_full_r9.rst``: the whole sign-off of A0 at the specified outline.
 - ``b0_eco.rst``: the B0 ECO, its trials and what they decided for A0.
+  Its Equivalence section holds the proof runs of the routed netlists
+  (b0_eco_equiv_r1 and r3, equiv_diag_r1, routed_equiv_r1).
+- ``handoff_r4.rst``: the hand-off folders of both revisions and each port's
+  slack with the stand-alone SDC against sign-off's reading, per corner.
 - ``layout_r8_routed.png`` and ``layout_r8_congestion.png``: the routed A0
   layout and the global-route congestion map of its clock tree database.
 - The loop slack and the clock-gating check of each stage are in the layout

@@ -101,6 +101,47 @@ Checks
 - The B0 sign-off configuration (``signoff/estevan_wce_b0.toml``) freezes
   ports, pins, pin order, outline and clock tree against the A0 DEF, except
   the two new flops, and has the goal of at most 150 cells added plus moved.
+- ``make b0-eco-equiv`` proves the final netlist equal to the B0 RTL in two
+  steps (Equivalence, below).
+
+Equivalence
+-----------
+
+The ECO's routed netlist is compared as ``make equiv`` compares A0's placed
+netlist: ``scan_out`` left out, ``scan_en`` held at 0, registers free, the
+reference powering up in whatever state serves. Compared with the B0 RTL in
+one step (run b0_eco_equiv_r1, about 14 minutes on 4 threads), the checker
+gave no answer: 8,604 points differed when it paired registers by name, and
+no trace showed a difference at a port. Diagnostic runs (equiv_diag_r1)
+then proved A0's routed netlist against the A0 RTL in 37 s, the ECO's
+routed netlist against the B0 synthesis netlist in 93 s, and that
+synthesis netlist against the B0 RTL in 29 s. So the A0 part of the routed
+netlist is no obstacle; the one-step comparison of the ECO is.
+
+``make b0-eco-equiv`` now makes the last two comparisons. Since each lets
+its reference start in any state that serves, they chain: every run of the
+routed netlist is matched by one of the synthesis netlist, and every run of
+that by one of the RTL. It then changes the first ``AND2x2`` of the routed
+netlist into an ``OR2x2`` and passes only if that copy is found different.
+Run b0_eco_equiv_r3 (4 threads, 4 min 8 s, on the ECO as ``make b0-eco``
+rebuilt it at commit 831674b):
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - verdict
+   * - routed netlist against the B0 synthesis netlist
+     - equivalent (exit 0); 17,655 free inputs and register outputs a side, all
+       34,507 compare points of the reference compared
+   * - B0 synthesis netlist against the B0 RTL
+     - equivalent (exit 0); all 4,219 compare points of the RTL compared
+   * - routed netlist with one AND made an OR, against the B0 synthesis
+     - not equivalent (exit 1), first at a line-buffer SRAM read address
+
+``make routed-equiv`` does the same for A0 in one step (run
+routed_equiv_r1, 2 min 50 s): the routed netlist of layout_r8 is equivalent
+to the A0 RTL, and its changed copy is found different.
 
 Sign-off
 --------

@@ -96,9 +96,11 @@ Still open or weak:
   (`runs/handoff_r4.rst`): single port slacks move by up to 25.7 ps, the
   worst port slack of a corner by up to 3.3 ps, and every port slack stays
   positive with either reading (integration notes, Constraints).
-- The ECO stage holds no equivalence proof of its own (the checker gave no
-  answer); sign-off's `equiv` proves B0's routed netlist against its
-  synthesis.
+- The equivalence checker gives no answer on the ECO's routed netlist
+  against the B0 RTL in one step. `make b0-eco-equiv` proves it in two,
+  through the B0 synthesis netlist, and sees a netlist with one gate changed
+  fail (run `b0_eco_equiv_r3`, `runs/b0_eco.rst`, Equivalence); sign-off's
+  `equiv` proves it against the synthesis.
 - The limits' comment gives the die as 133.38 x 186.73 um, which is not a
   whole number of rows; the die is 186.84 um tall (692 rows), and the area
   goal (at most 24,950 um2) passes with 24,921 um2.
@@ -139,6 +141,7 @@ floorplan and scan check, and ends with a line `ci: N passed, N failed`.
 | `make scan-sim`, `make xcheck`, `make check-cases` | scan shift through every chain, the four-state X check, and the bad inputs each must catch |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make mutant-proofs` | proofs that the two mutant survivors equal the RTL, and that a bad mutant is caught (outside CI, about 26 minutes) |
+| `make routed-equiv`, `make b0-eco-equiv` | equivalence of A0's routed netlist with the A0 RTL, and of the ECO's with the B0 RTL through the B0 synthesis, each also on a copy with one gate changed that must fail (outside CI, about 3 and 5 minutes) |
 | `make b0-mutant-proofs` | the same on B0's copy of the drain (outside CI, about 40 minutes) |
 | `make handoff-corners-A0`, `-B0` | after `make handoff`: each port's slack with the stand-alone SDC against the project's constraints read one corner at a time |
 
