@@ -117,9 +117,10 @@ $(VIEWS_STAMP): | $(GDS_STAMP)
 
 # The whole sign-off needs up to 36 GB, so nothing else should run beside it.
 # A0 is signed off first, then the B0 ECO is made on the A0 layout and signed
-# off in turn. Each half also runs alone (signoff-a0, signoff-b0). The release
-# bars apply by default: every figure is compared with runs/signoff.csv and an
-# open item fails. SIGNOFF_FLAGS= gives a plain run.
+# off in turn, with the B0 design list and bench copy that its configuration
+# reads (b0-bench-src). Each half also runs alone (signoff-a0, signoff-b0).
+# The release bars apply by default: every figure is compared with
+# runs/signoff.csv and an open item fails. SIGNOFF_FLAGS= gives a plain run.
 SIGNOFF_FLAGS ?= --release
 signoff:
 	$(MAKE) --no-print-directory signoff-a0
@@ -133,6 +134,7 @@ signoff-a0: views
 
 signoff-b0: views
 	$(MAKE) --no-print-directory b0-eco
+	$(MAKE) --no-print-directory b0-bench-src
 	signoff run signoff/$(DESIGN)_b0.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory b0-eco-checks
 
