@@ -173,3 +173,8 @@ Run b0_full_r2 repeated the whole sign-off with ``--record`` and ended::
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS estevan_wce_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+
+Run release_r3 repeated the whole sign-off with the release bars, from a
+clean clone of commit f502af3, and ended ``SIGNOFF PASS estevan_wce_b0: 30
+passed; not applicable: antenna, rebuilt, levels, faults``, the record
+compared on all 20 items (``runs/release_r2.rst``).

@@ -96,3 +96,11 @@ sides of each proof:
 
 What these proofs leave out is as for A0. Survivor 10 (``drain_busy`` stuck
 at 0) has no proof and no test; the README says why.
+
+With the release bars the extra bench does not count. In run release_r3
+(``runs/release_r2.rst``) B0's own twelve runs left survivors 22
+(``line_table.sv``: ``~new_line_full`` stuck at 1) and 97
+(``order_control.sv``: ``~pending_turn`` stuck at 1) besides 10, 19 and
+109: 27 of 30 and 18 of 20 caught, above the bars of 26 and 14. The extra
+bench's A0 runs catch both; no run of B0's own list does yet, and none has
+been written for them.

@@ -48,7 +48,7 @@ the table of runs.
 | ECO size | at most 150 cells added or moved | — | 100 added, 0 moved, 3 resized; new flops on existing leaves and chains, clock tree frozen |
 | size | about 49,000 placed cells, 19 SRAMs | 65,980 cells without fill and taps (breakdown in the plan, Measured size) | 66,080 |
 | power, workload at TT | — | 156.2 mW | 156.3 mW |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 93.3% and 95% (with the extra bench) |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 93.3% and 95% with the extra bench, 90% and 90% without it (release run `release_r3`) |
 | DRC, LVS, equivalence, gate-level bench | clean | pass | pass |
 
 ## Status
@@ -58,12 +58,15 @@ specified outline; its whole sign-off with the release bars is run
 `layout_full_r9` (`runs/layout_full_r9.rst`). B0 is the ECO of run `b0_eco`
 on that layout; its whole sign-off is run `b0_full_r2`
 (`runs/b0_eco.rst`). The figures above come from the runs named, on layouts
-built from commit 4ff489f; `make` rebuilds both from it unchanged (the A0
-DEF and the B0 DEF were rebuilt and compared byte for byte).
+built from commit 4ff489f. Clean clones rebuilt both byte for byte and
+signed them off again with the release bars: A0 in run `release_r2`
+(commit 831674b) and B0 in run `release_r3` (commit f502af3), recorded in
+`runs/release_r2.rst`.
 
 - A0 is signed off: `SIGNOFF PASS estevan_wce: 29 passed; not applicable:
   frozen, antenna, rebuilt, levels, faults`, with the release bars and the
-  record compared. Its own checks pass on it: the floorplan check (52.0%
+  record compared (runs `layout_full_r9` and, from a clean clone,
+  `release_r2`). Its own checks pass on it: the floorplan check (52.0%
   within one point, die and core ratio within half a row of 1.4), the scan
   shift through all 32 chains of the routed netlist, the X check, the SLVT
   share and the clock skew and insertion check.
@@ -71,11 +74,18 @@ DEF and the B0 DEF were rebuilt and compared byte for byte).
   (run `b0_full_r2`), with the ECO goal at 100 of 150 and the clock tree,
   pins and outline frozen against A0. The first whole run, `b0_full_r1`,
   had stopped on the slow-corner audit at its default time-out, since the B0
-  configuration lacked the `patience = 6` of A0's. B0's own checks pass
+  configuration lacked the `patience = 6` of A0's. With the release bars,
+  from a clean clone, run `release_r3` ended `SIGNOFF PASS estevan_wce_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults`. B0's own checks pass
   (`make b0-eco-checks`, `make b0-traces`).
-- Not done: a B0 run with the release bars, and `make signoff` from a clean
-  clone (about five hours for both revisions). `make ci` passed from a clean
-  clone with an empty HOME (commit 4807161, 961 s). `make handoff` from a clean clone (commit
+- `make signoff` from a clean clone (run `release_r2`, commit 831674b)
+  signed A0 off and passed its own checks, then stopped at the start of
+  B0's sign-off: `make signoff-b0` did not write the B0 design list and
+  bench copy that the B0 configuration reads. Commit f502af3 adds that
+  step, and `make signoff-b0` from another clean clone of it is run
+  `release_r3`. Not run: one `make signoff` of commit f502af3 with both
+  halves in one call (about 4 h 30 min); the fix touches only its B0 half.
+- `make ci` passed from a clean clone with an empty HOME (commit dd2d449,
+  814 s). `make handoff` from a clean clone (commit
   12d07e2) rebuilt A0 and the B0 ECO, whose DEFs equal the signed-off ones
   byte for byte, and wrote both hand-off folders in 25 minutes.
 
@@ -88,6 +98,11 @@ Still open or weak:
   a PCIe-domain reset as processed; `reset_pcie` with seeds 33 and 47 fails on
   that, on A0 and B0 alike. The B0 model has it fixed; the A0 bench, which
   signs A0 off, is unchanged.
+- B0 mutant survivors 22 (`~new_line_full` stuck at 1 in the line table)
+  and 97 (`~pending_turn` stuck at 1 in the order control) are caught only
+  by the A0 runs of B0's extra bench, which a release run does not count
+  (run `release_r3`: 90% of all and 90% of control mutants, against bars of
+  85% and 70%). No pair-mode test of B0's own list catches them yet.
 - B0 mutant survivor 10 (`drain_busy` stuck at 0) moves the cycle from which
   a mode write is taken. The specification does not fix that cycle, so no
   test from it can reject the mutant.
