@@ -84,8 +84,8 @@ signed them off again with the release bars: A0 in run `release_r2`
   step, and `make signoff-b0` from another clean clone of it is run
   `release_r3`. Not run: one `make signoff` of commit f502af3 with both
   halves in one call (about 4 h 30 min); the fix touches only its B0 half.
-- `make ci` passed from a clean clone with an empty HOME (commit dd2d449,
-  814 s). `make handoff` from a clean clone (commit
+- `make ci` passed from a clean clone with an empty HOME (commit 147f54b,
+  753 s: `ci: 7 passed, 0 failed`). `make handoff` from a clean clone (commit
   12d07e2) rebuilt A0 and the B0 ECO, whose DEFs equal the signed-off ones
   byte for byte, and wrote both hand-off folders in 25 minutes.
 
