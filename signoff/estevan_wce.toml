@@ -72,3 +72,9 @@ names = [
     "ing_rd_data[62]", "ing_rd_data[63]",
 ]
 reason = "the configuration registers hold at most 32 bits, so the upper word of a read return is always zero"
+
+# PLANTED FAULTS
+# A copy whose closed lists outlive a PCIe-domain reset must fail the reset runs.
+[[fault]]
+patch = "tests/cases/reset_closed_lists_kept.patch"
+fails = "bench"
