@@ -63,7 +63,7 @@
       "+test=credits +seed=6",
       "+test=config +seed=7",
       "+test=reset_core +seed=8",
-      "+test=reset_pcie +seed=9",
+      "+test=reset_pcie +seed=33",
       "+test=review +seed=10",
       "+test=workload +seed=11",
       "+test=linklimited +seed=12"

@@ -80,6 +80,9 @@ package wce_model_pkg;
     bit            exact;         // read taken at a quiet point
     bit            uncertain;     // may not have been processed before a reset
     longint        expect_value;  // the bench's own expectation of a read, or -1
+    bit            counted_write; // added to writes_low
+    bit            counted_merge; // added to merges_low
+    bit            set_empty_write; // turned ERR_STATUS.EMPTY_WRITE on
 
     function void classify();
       case (kind)
@@ -187,6 +190,9 @@ package wce_model_pkg;
     bit              doom_pending = 0;
     bit              window_open = 0;       // writes accepted now may be lost or kept
     bit              drop_window = 0;       // writes accepted now are lost
+    int              known_processed = -1;  // every packet up to this id has been processed
+    wce_packet       unconfirmed[$];        // counted for certain, with no sign yet that they were processed
+    int              read_ids[$];           // reads accepted and not yet returned
 
     // egress figures
     longint          tlps_seen = 0;         // TLPs seen since the last core reset
@@ -251,6 +257,7 @@ package wce_model_pkg;
       p.exact = exact_next_read;
       p.expect_value = (p.cls == CONFIG_READ) ? expect_next_read : -1;
       if (p.cls == CONFIG_READ) expect_next_read = -1;
+      if (p.cls == CONFIG_READ && !drop_window) read_ids.push_back(p.id);
       by_id[p.id] = p;
       if (!drop_window) lag_queue.push_back(p);
       if (p.is_data_write()) enqueue_data(p);
@@ -373,9 +380,49 @@ package wce_model_pkg;
       end
     endfunction
 
-    // Packets accepted just before a PCIe reset may be dropped from the pipeline unprocessed.
-    function void mark_uncertain(longint since);
-      foreach (lag_queue[i]) if (lag_queue[i].cycle >= since) lag_queue[i].uncertain = 1;
+    // Packets are processed in the order they are accepted, so a read's data, or data of a write at the
+    // egress, shows that every packet accepted before it was processed and counted.
+    function void processed_up_to(int id);
+      if (id > known_processed) known_processed = id;
+      while (unconfirmed.size() > 0 && unconfirmed[0].id <= known_processed) void'(unconfirmed.pop_front());
+    endfunction
+
+    // Called once ing_ready has fallen for a PCIe reset. A packet can wait in the pipeline for as long as
+    // ing_ready is held low, so a packet with no sign of processing may have been flushed unprocessed. Its
+    // certain counts are taken back, and those still to be modelled count either way. No sign can come any
+    // more, since the egress and the read return have stopped. The data of every packet accepted so far is
+    // dropped, so none of it may leave after the reset.
+    function void pcie_flush();
+      int count = unconfirmed.size();
+      foreach (unconfirmed[i]) begin
+        wce_packet p = unconfirmed[i];
+        p.uncertain = 1;
+        if (p.counted_write) writes_low--;
+        if (p.counted_merge) merges_low--;
+        p.counted_write = 0;
+        p.counted_merge = 0;
+        check_loss(p);
+      end
+      unconfirmed.delete();
+      foreach (lag_queue[i])
+        if (lag_queue[i].id > known_processed) begin
+          lag_queue[i].uncertain = 1;
+          if (!lag_queue[i].optional) count++;
+          check_loss(lag_queue[i]);
+        end
+      foreach (read_ids[i]) fail($sformatf("bench: read %0d may be lost to a PCIe reset", read_ids[i]));
+      read_ids.delete();
+      doom_all();
+      purge_doomed();
+      $display("PCIe reset: %0d packets after packet %0d may have been flushed unprocessed", count, known_processed);
+    endfunction
+
+    // The model can't follow a lost packet that would have changed a register.
+    function void check_loss(wce_packet p);
+      bit [11:0] offset = p.addr[11:0];
+      if (p.kind == 2'd3 || p.set_empty_write ||
+          p.kind == 2'd1 && (offset == REG_IDLE_LIMIT || offset == REG_ERR_STATUS || !listed(offset)))
+        fail($sformatf("bench: packet %0d (%s) may be lost to a PCIe reset, and its effect is unknown", p.id, p.cls.name()));
     endfunction
 
     // marker in the acceptance order for the counter model
@@ -579,6 +626,7 @@ package wce_model_pkg;
         foreach (barriers[stream][i])
           if (barriers[stream][i] > tlp_low && barriers[stream][i] < tlp_high)
             fail($sformatf("%s packs writes %0d and %0d across barrier %0d", tag, tlp_low, tlp_high, barriers[stream][i]));
+        processed_up_to(tlp_high);
       end
 
       prune(stream);
@@ -714,6 +762,7 @@ package wce_model_pkg;
           evictions_high = 0;
           possible_allocs = 0;
           idle_change_cycle = p.cycle;
+          unconfirmed.delete();
         end
         RESET_PCIE: lines.delete();
         CONFIG_WRITE: config_write(p);
@@ -722,7 +771,10 @@ package wce_model_pkg;
         default: begin
           if (p.uncertain) p.optional = 1;
           writes_high++;
-          if (!p.optional) writes_low++;
+          if (!p.optional) begin
+            writes_low++;
+            p.counted_write = 1;
+          end
           case (p.cls)
             COMBINE: combine(p);
             PARTIAL: begin
@@ -734,11 +786,17 @@ package wce_model_pkg;
                 foreach (lines[k]) if (k[62:58] == p.stream) lines[k].cert_open = 0;
               end else clear_lines_of(p.stream);
             end
-            EMPTY_WRITE: err_status[ERR_EMPTY_WRITE] = 1;
+            EMPTY_WRITE: begin
+              if (!err_status[ERR_EMPTY_WRITE] && p.optional)
+                fail($sformatf("bench: empty write %0d may be lost to a reset, so EMPTY_WRITE is unknown", p.id));
+              p.set_empty_write = !err_status[ERR_EMPTY_WRITE];
+              err_status[ERR_EMPTY_WRITE] = 1;
+            end
             default: ;
           endcase
         end
       endcase
+      if (p.id > known_processed && !p.optional) unconfirmed.push_back(p);
     endfunction
 
     function void combine(wce_packet p);
@@ -772,6 +830,7 @@ package wce_model_pkg;
       end
       if (open_cert) begin
         merges_low++;
+        p.counted_merge = 1;
         merges_high++;
         merges_certain++;
         lines[key].mask_low |= p.dw_en;
@@ -859,6 +918,7 @@ package wce_model_pkg;
     endfunction
 
     function void read_returned(bit [63:0] value);
+      if (read_ids.size() > 0) processed_up_to(read_ids.pop_front());
       read_got.push_back(value);
       compare_reads();
     endfunction
@@ -884,13 +944,35 @@ package wce_model_pkg;
           if (e.low == e.high) fail($sformatf("register %h read %h, expected %h", e.offset, v, e.low));
           else fail($sformatf("register %h read %0d, expected %0d to %0d", e.offset, v, e.low, e.high));
         end
+        if (!e.tlp_count && v >= e.low && v <= e.high) narrow_counts(e, v);
       end
+    endfunction
+
+    // A counter read inside its range tells how many of the events that could go either way before it
+    // happened, so the range closes up again from that read on.
+    function void narrow_counts(read_expect_t e, bit [63:0] v);
+      longint up = longint'(v) - longint'(e.low);
+      longint down = longint'(e.high) - longint'(v);
+      if (e.low == e.high || !(e.offset inside {REG_WRITES_IN, REG_MERGES})) return;
+      if (e.offset == REG_WRITES_IN) begin
+        writes_low += up;
+        writes_high -= down;
+      end else begin
+        merges_low += up;
+        merges_high -= down;
+      end
+      foreach (read_expect[i])
+        if (read_expect[i].offset == e.offset && read_expect[i].low != read_expect[i].high) begin
+          read_expect[i].low += up;
+          read_expect[i].high -= down;
+        end
     endfunction
 
     // A core reset loses the read responses still waiting and clears the counters.
     function void drop_reads();
       read_got.delete();
       read_expect.delete();
+      read_ids.delete();
     endfunction
 
     function void core_reset_counts();

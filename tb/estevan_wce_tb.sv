@@ -307,7 +307,10 @@ module estevan_wce_tb;
       model.drop_window = 0;
       core_reset_quiet = 0;
     end
-    if (window_state == 1 && !ready_seen && pcie_low_core_edges >= 6) window_state = 2;
+    if (window_state == 1 && !ready_seen && pcie_low_core_edges >= 6) begin
+      window_state = 2;
+      model.pcie_flush();
+    end
     if (window_state == 2 && ready_seen) begin
       window_state = 0;
       model.window_open = 0;
@@ -398,7 +401,6 @@ module estevan_wce_tb;
       if (pcie_reset_hold == 0) rst_pcie_n = 1;
     end
     if (pcie_reset_request > 0) begin
-      model.mark_uncertain(core_cycle - 8);
       model.doom_all();
       model.window_open = 1;
       window_state = 1;
@@ -1410,6 +1412,51 @@ module estevan_wce_tb;
     quiet_reads();
     percent_config = 4;
     random_traffic(300);
+    reset_behind_read();
+  endtask
+
+  // Whole lines with no credits fill the block until a write waits for a slot. A read placed a few lines
+  // short of that point returns, so that at the reset only the writes accepted behind it may go either
+  // way, the waiting ones included, however long they have waited.
+  task automatic reset_behind_read();
+    bit [31:0] upper = 32'h0000_0092;
+    int capacity;
+    int start_id;
+    int read_id;
+    read_mode = READ_TAKE;
+    credit_mode = CREDIT_PROMPT;
+    drain();
+
+    // lines taken before ing_ready stays low
+    credit_mode = CREDIT_NONE;
+    wait_core(20);
+    start_id = model.next_id;
+    for (int i = 0; i < 300; i++) send_write(12, block_line(upper, i, 0), 16'hFFFF);
+    wait_stalled();
+    capacity = model.next_id - start_id;
+    ingress_queue.delete();
+    credit_mode = CREDIT_PROMPT;
+    drain();
+
+    // six lines short, the read, then ten more
+    credit_mode = CREDIT_NONE;
+    wait_core(20);
+    for (int i = 0; i < capacity - 6; i++) send_write(12, block_line(upper + 1, i, 0), 16'hFFFF);
+    read_id = model.next_id + ingress_queue.size();
+    config_read(REG_WRITES_IN);
+    for (int i = 0; i < 10; i++) send_write(12, block_line(upper + 2, i, 0), 16'hFFFF);
+    wait_stalled();
+    if (model.known_processed < read_id)
+      model.fail($sformatf("reset behind a read: the read in front of the waiting writes did not return (%0d lines taken)", capacity));
+    ingress_queue.delete();
+    wait_core(200);
+    $display("reset behind a read: %0d lines taken with no credits, %0d packets accepted behind the read",
+             capacity, model.next_id - read_id - 1);
+    pcie_reset(10);
+    wait_ready();
+    credit_mode = CREDIT_PROMPT;
+    drain();
+    quiet_reads();
   endtask
 
   task automatic test_review();

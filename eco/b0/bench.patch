@@ -8,18 +8,16 @@
  
    typedef bit [66:0] dword_key_t;   // stream, dword address
    typedef bit [62:0] line_key_t;    // stream, line address
-@@ -80,6 +81,10 @@
-     bit            exact;         // read taken at a quiet point
-     bit            uncertain;     // may not have been processed before a reset
-     longint        expect_value;  // the bench's own expectation of a read, or -1
+@@ -83,6 +84,8 @@
+     bit            counted_write; // added to writes_low
+     bit            counted_merge; // added to merges_low
+     bit            set_empty_write; // turned ERR_STATUS.EMPTY_WRITE on
 +    bit            pair;          // pair mode when accepted
-+    bit            counted_write; // added to writes_low
-+    bit            counted_merge; // added to merges_low
 +    int            ctrl_taken;    // CTRL write: 1 taken, 0 refused, -1 either, -2 told by the next read, 2 not a mode write
  
      function void classify();
        case (kind)
-@@ -137,6 +142,7 @@
+@@ -140,6 +143,7 @@
    } history_entry_t;
  
    typedef struct {
@@ -27,7 +25,7 @@
      bit [57:0] line;
      int        threshold;
    } closed_before_t;
-@@ -158,6 +164,8 @@
+@@ -161,6 +165,8 @@
      longint    tlps_seen;
      bit        tlps_known;
      bit        exact;
@@ -36,9 +34,9 @@
    } read_expect_t;
  
    typedef struct {
-@@ -188,6 +196,12 @@
-     bit              window_open = 0;       // writes accepted now may be lost or kept
-     bit              drop_window = 0;       // writes accepted now are lost
+@@ -194,6 +200,12 @@
+     wce_packet       unconfirmed[$];        // counted for certain, with no sign yet that they were processed
+     int              read_ids[$];           // reads accepted and not yet returned
  
 +    // pair mode
 +    bit              pair_mode = 0;         // CTRL bit 0 for the packets accepted now
@@ -49,12 +47,7 @@
      // egress figures
      longint          tlps_seen = 0;         // TLPs seen since the last core reset
      bit              tlps_known = 1;        // TLPS_OUT minus tlps_seen is known
-@@ -201,11 +215,18 @@
- 
-     // counter model, processed in acceptance order behind a lag
-     wce_packet       lag_queue[$];
-+    wce_packet       recent[$];             // the last packets accepted
-     int              lag = 12;
+@@ -211,7 +223,13 @@
      line_state_t     lines[line_key_t];
      longint          possible_allocs = 0;
      bit [15:0]       idle_limit = 16'h40;
@@ -69,10 +62,10 @@
      longint          writes_low = 0;
      longint          writes_high = 0;
      longint          merges_low = 0;
-@@ -251,13 +272,54 @@
-       p.exact = exact_next_read;
+@@ -258,13 +276,52 @@
        p.expect_value = (p.cls == CONFIG_READ) ? expect_next_read : -1;
        if (p.cls == CONFIG_READ) expect_next_read = -1;
+       if (p.cls == CONFIG_READ && !drop_window) read_ids.push_back(p.id);
 +      p.pair = pair_mode;
 +      p.ctrl_taken = -1;
 +      if (pair_unknown && !drop_window && p.cls != CONFIG_READ)
@@ -80,8 +73,6 @@
 +      if (p.cls == CONFIG_WRITE && p.addr[11:0] == REG_CTRL) accept_ctrl(p);
        by_id[p.id] = p;
        if (!drop_window) lag_queue.push_back(p);
-+      recent.push_back(p);
-+      if (recent.size() > 8) void'(recent.pop_front());
        if (p.is_data_write()) enqueue_data(p);
 -      if (p.cls == EMPTY_BARRIER && !p.optional) barriers[p.stream].push_back(p.id);
 +      if (p.cls == EMPTY_BARRIER && !p.optional) add_barrier(p);
@@ -125,7 +116,7 @@
      function void enqueue_data(wce_packet p);
        line_key_t lkey = {p.stream, p.line()};
        history_entry_t h;
-@@ -278,20 +340,28 @@
+@@ -285,20 +342,28 @@
        h.dw_en = p.dw_en;
        if (!p.optional) history[lkey].push_back(h);
        stream_lines[p.stream][p.line()] = 1;
@@ -160,7 +151,7 @@
          else begin
            for (int i = history[lkey].size() - 1; i >= 0; i--) begin
              history_entry_t h = history[lkey][i];
-@@ -308,11 +378,12 @@
+@@ -315,11 +380,12 @@
          end
          if (threshold >= 0) begin
            closed_before_t c;
@@ -174,27 +165,7 @@
      endfunction
  
      // a candidate for a data value the bench is about to offer
-@@ -378,6 +449,19 @@
-       foreach (lag_queue[i]) if (lag_queue[i].cycle >= since) lag_queue[i].uncertain = 1;
-     endfunction
- 
-+    // A stalled pipeline holds its last few packets for as long as the stall lasts, so these may be dropped
-+    // however long ago they were accepted. Counts that they already added for certain are taken back.
-+    function void mark_last_uncertain(int count);
-+      for (int i = recent.size() - 1; i >= 0 && i >= recent.size() - count; i--) begin
-+        wce_packet p = recent[i];
-+        p.uncertain = 1;
-+        if (p.counted_write) writes_low--;
-+        if (p.counted_merge) merges_low--;
-+        p.counted_write = 0;
-+        p.counted_merge = 0;
-+      end
-+    endfunction
-+
-     // marker in the acceptance order for the counter model
-     function void reset_marker(packet_class_t cls, longint cycle);
-       wce_packet p = new;
-@@ -385,6 +469,7 @@
+@@ -432,6 +498,7 @@
        p.cls = cls;
        p.cycle = cycle;
        lag_queue.push_back(p);
@@ -202,7 +173,7 @@
      endfunction
  
      // TLP CHECK
-@@ -590,14 +675,20 @@
+@@ -638,14 +705,20 @@
  
      function void check_order(wce_packet y, int min_pend, string tag);
        int s = y.stream;
@@ -223,7 +194,7 @@
        for (int i = 0; i < partials[s].size(); i++) begin
          int p = partials[s][i];
          if (p < y.id && pend_dwords.exists(p))
-@@ -607,7 +698,7 @@
+@@ -655,7 +728,7 @@
          for (int i = 0; i < partial_need[y.id].size(); i++) begin
            closed_before_t c = partial_need[y.id][i];
            for (int d = 0; d < 16; d++) begin
@@ -232,7 +203,7 @@
              if (!dword_queue.exists(key)) continue;
              for (int j = 0; j < dword_queue[key].size(); j++) begin
                dword_entry_t e = dword_queue[key][j];
-@@ -621,9 +712,16 @@
+@@ -669,9 +742,16 @@
        end
      endfunction
  
@@ -250,7 +221,7 @@
        while (partials[stream].size() > 0 && partials[stream][0] < low && !pend_dwords.exists(partials[stream][0]))
          void'(partials[stream].pop_front());
      endfunction
-@@ -707,6 +805,8 @@
+@@ -755,6 +835,8 @@
            lines.delete();
            idle_limit = 16'h40;
            err_status = 0;
@@ -259,19 +230,7 @@
            writes_low = 0;
            writes_high = 0;
            merges_low = 0;
-@@ -722,7 +822,10 @@
-         default: begin
-           if (p.uncertain) p.optional = 1;
-           writes_high++;
--          if (!p.optional) writes_low++;
-+          if (!p.optional) begin
-+            writes_low++;
-+            p.counted_write = 1;
-+          end
-           case (p.cls)
-             COMBINE: combine(p);
-             PARTIAL: begin
-@@ -731,8 +834,11 @@
+@@ -783,8 +865,11 @@
              end
              BARRIER, EMPTY_BARRIER: begin
                if (p.optional) begin
@@ -283,17 +242,9 @@
 +                if (p.pair) clear_lines_of(partner(p.stream));
 +              end
              end
-             EMPTY_WRITE: err_status[ERR_EMPTY_WRITE] = 1;
-             default: ;
-@@ -772,6 +878,7 @@
-       end
-       if (open_cert) begin
-         merges_low++;
-+        p.counted_merge = 1;
-         merges_high++;
-         merges_certain++;
-         lines[key].mask_low |= p.dw_en;
-@@ -823,7 +930,25 @@
+             EMPTY_WRITE: begin
+               if (!err_status[ERR_EMPTY_WRITE] && p.optional)
+@@ -882,7 +967,25 @@
            idle_limit = value[15:0];
            idle_change_cycle = p.cycle;
          end
@@ -320,7 +271,7 @@
          default: ;
        endcase
      endfunction
-@@ -835,10 +960,22 @@
+@@ -894,10 +997,22 @@
        e.low = 0;
        e.high = 0;
        e.tlp_count = 0;
@@ -345,7 +296,7 @@
          REG_WRITES_IN: begin e.low = writes_low; e.high = writes_high; end
          REG_MERGES: begin e.low = merges_low; e.high = merges_high; end
          REG_EVICTIONS: begin e.low = 0; e.high = evictions_high; end
-@@ -853,11 +990,26 @@
+@@ -912,11 +1027,26 @@
        if (p.expect_value >= 0) begin
          e.low = p.expect_value;
          e.high = p.expect_value;
@@ -370,9 +321,9 @@
 +    endfunction
 +
      function void read_returned(bit [63:0] value);
+       if (read_ids.size() > 0) processed_up_to(read_ids.pop_front());
        read_got.push_back(value);
-       compare_reads();
-@@ -869,6 +1021,7 @@
+@@ -929,6 +1059,7 @@
          bit [63:0] v = read_got.pop_front();
          reads_checked++;
          last_read_value = v;
@@ -380,7 +331,7 @@
          if (e.tlp_count) begin
            if (v[63:32] != 0) fail($sformatf("TLPS_OUT read %h has upper bits set", v));
            if (e.exact && !e.tlps_known) begin
-@@ -880,6 +1033,9 @@
+@@ -940,6 +1071,9 @@
              fail($sformatf("TLPS_OUT read %0d, but %0d TLPs had left before the read", v, e.tlps_seen + tlps_offset));
            if (v < tlps_last_read) fail($sformatf("TLPS_OUT read %0d after %0d", v, tlps_last_read));
            tlps_last_read = v;
@@ -400,15 +351,7 @@
    real          core_period = 1.111;
    real          pcie_period = 1.0;
    real          watchdog_us = 200.0;
-@@ -399,6 +400,7 @@
-     end
-     if (pcie_reset_request > 0) begin
-       model.mark_uncertain(core_cycle - 8);
-+      model.mark_last_uncertain(6);
-       model.doom_all();
-       model.window_open = 1;
-       window_state = 1;
-@@ -721,7 +723,16 @@
+@@ -723,7 +724,16 @@
        if (c < 55) return config_packet(2'd2, offset, 0, gap);
        if (c < 70) return config_packet(2'd1, REG_IDLE_LIMIT, {value[63:32], 16'h0, 16'(2 + value[5:0] % 60)}, gap);
        if (c < 80) return config_packet(2'd1, REG_ERR_STATUS, value, gap);
@@ -426,7 +369,7 @@
        if (c < 93) return config_packet(kind, 12'h038 + 12'(8 * (value[15:0] % 400)), value, gap);
        if (c < 96) return config_packet(2'd2, 12'h001 + 12'(value[2:0] % 7), 0, gap);
        return config_packet(2'd3, value[11:0], value, gap);
-@@ -832,6 +843,7 @@
+@@ -834,6 +844,7 @@
      a = block_line(32'h1234_5678, 9, 0);
      b = block_line(32'h1234_5678, 9, 1);
      c = block_line(32'h1234_5678, 10, 2);
@@ -434,7 +377,7 @@
  
      // partial write then a combinable write to the same dword
      send_write(0, a, 16'h00FF);
-@@ -1085,6 +1097,7 @@
+@@ -1087,6 +1098,7 @@
  
    task automatic test_packing();
      bit [31:0] upper = 32'hABCD_0001;
@@ -442,7 +385,7 @@
      config_write(REG_IDLE_LIMIT, 8);
      wait_sent();
      // whole lines in address order, one write each and two writes each
-@@ -1334,9 +1347,12 @@
+@@ -1336,9 +1348,12 @@
      // a write is offered at the edge after the reset falls and when ready rises
      combinable_only = 1;
      random_traffic(10);
@@ -455,7 +398,7 @@
      random_traffic(200);
      combinable_only = 0;
      credit_mode = CREDIT_PROMPT;
-@@ -1351,8 +1367,10 @@
+@@ -1353,8 +1368,10 @@
      combinable_only = 1;
      wait_tlp_start(0);
      core_reset(9);
@@ -466,7 +409,7 @@
      combinable_only = 0;
      percent_config = 4;
      random_traffic(300);
-@@ -1392,17 +1410,21 @@
+@@ -1394,17 +1411,21 @@
      end
      credit_mode = CREDIT_PROMPT;
      drain();
@@ -488,7 +431,7 @@
      credit_mode = CREDIT_PROMPT;
      random_traffic(200);
      combinable_only = 0;
-@@ -1649,6 +1671,345 @@
+@@ -1696,6 +1717,345 @@
      wait_sent();
    endtask
  
@@ -834,7 +777,7 @@
    // MAIN
  
    initial begin : watchdog
-@@ -1664,6 +2025,7 @@
+@@ -1711,6 +2071,7 @@
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
      shared = $test$plusargs("shared");
@@ -842,7 +785,7 @@
      rng_test = new(64'(seed) * 3 + 1);
      rng_core = new(64'(seed) * 5 + 2);
      rng_pcie = new(64'(seed) * 7 + 3);
-@@ -1676,6 +2038,7 @@
+@@ -1723,6 +2084,7 @@
      @(core_tick);
      rst_core_n = 1;
      wait_ready();
@@ -850,7 +793,7 @@
  
      case (test_name)
        "random": test_random();
-@@ -1689,6 +2052,7 @@
+@@ -1736,6 +2098,7 @@
        "review": test_review();
        "workload": test_workload();
        "linklimited": test_linklimited();
