@@ -60,3 +60,39 @@ routed-equiv:
 	@test -f $(BUILD_DIR)/final.v || { echo "routed-equiv: no routed netlist $(BUILD_DIR)/final.v; run make final"; exit 1; }
 	$(call equiv_step,$(ROUTED_EQUIV_DIR)/routed,$(BUILD_DIR)/final.v,$(RTL_FILES),$(BUILD_DIR)/synth/stages)
 	$(call equiv_bad_step,$(ROUTED_EQUIV_DIR)/bad,$(BUILD_DIR)/final.v,$(RTL_FILES),$(BUILD_DIR)/synth/stages)
+
+# RESETS AT MORE SEEDS
+# Outside CI. Both reset tests run at every seed of SEEDS, RESET_JOBS at a
+# time, with RESET_FLAGS added to each run. A run passes when the simulator
+# exits 0 and its last line is BENCH PASS. b0-reset-seeds does the same on
+# the B0 RTL and bench in pair mode. About 30 s for the default 60 seeds.
+SEEDS       ?= $(shell seq 100 159)
+RESET_TESTS ?= reset_pcie reset_core
+RESET_FLAGS ?=
+RESET_JOBS  ?= 8
+RESET_WORK  ?= $(BUILD_DIR)/reset_seeds
+
+.PHONY: reset-seeds b0-reset-seeds
+
+reset-seeds:
+	rm -rf $(RESET_WORK) && mkdir -p $(RESET_WORK)
+	printf '%s\n' $(RTL_FILES) $(wildcard rtl/macros/*.sv) $(BENCH_FILES) > $(RESET_WORK)/files.f
+	@for test in $(RESET_TESTS); do for seed in $(SEEDS); do echo $$test $$seed; done; done | \
+	  CHECK_THREADS=1 xargs -P $(RESET_JOBS) -n 2 sh -c '$(CHECK_SIMULATOR) rtl $(RESET_WORK)/files.f $(BENCH_TOP) \
+	    $(RESET_WORK)/$$0_$$1.log 300 +test=$$0 +seed=$$1 $(RESET_FLAGS) +period_ns=1.111; echo $$? > $(RESET_WORK)/$$0_$$1.rc'
+	@passed=0; failed=0; \
+	for test in $(RESET_TESTS); do for seed in $(SEEDS); do \
+	  run=$(RESET_WORK)/$${test}_$$seed; \
+	  if [ "$$(cat $$run.rc 2>/dev/null)" = 0 ] && [ "$$(tail -1 $$run.log 2>/dev/null)" = "BENCH PASS" ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "$$test seed $$seed: $$(grep -m1 'BENCH FAIL' $$run.log 2>/dev/null || tail -1 $$run.log 2>/dev/null)"; \
+	  fi; \
+	done; done; \
+	echo "reset-seeds: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+b0-reset-seeds: b0-bench-src
+	$(MAKE) --no-print-directory reset-seeds RTL_FILES="$(B0_RTL_FILES)" BENCH_FILES="$(B0_BENCH_FILES)" \
+	  RESET_FLAGS=+pair RESET_WORK=build/b0/reset_seeds
