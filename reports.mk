@@ -80,3 +80,26 @@ layout-ir:
 	@mkdir -p $(REPORT_DIR)
 	@set -o pipefail; python3 scripts/ir_drop.py --run $(REPORT_SIGNOFF) --def $(REPORT_BASE)/final.def \
 	  | tee $(REPORT_DIR)/ir.log
+
+# AREA REPORT
+# Hold buffers by path class, with the hold slack of their endpoints at FF
+# with and without them, and the inverters on register outputs by load. The
+# two modes are timed side by side, each on REPORT_THREADS threads.
+AREA_DIR ?= build/area
+
+.PHONY: area-report
+area-report:
+	@mkdir -p $(AREA_DIR)
+	@rm -f $(AREA_DIR)/classes.log $(AREA_DIR)/hold_*.log $(AREA_DIR)/hold_*.tsv $(AREA_DIR)/summary.log
+	@set -o pipefail; python3 scripts/area_report.py classify --def $(REPORT_BASE)/final.def --lef $(REPORT_LEFS) \
+	  --out $(AREA_DIR) | tee $(AREA_DIR)/classes.log
+	@pids=""; for mode in func shift; do \
+	  AREA_DEF=$(REPORT_BASE)/final.def AREA_SPEF=$(REPORT_RESULTS)/6_final.spef AREA_SDC=constraints/$$mode.sdc \
+	    AREA_CORNER=fast AREA_ENDPOINTS=$(AREA_DIR)/hold_endpoints.tsv VARS_TCL=$(REPORT_VARS) \
+	    $(REPORT_TIMER) -no_splash -exit flow/reports/report_hold_buffers.tcl > $(AREA_DIR)/hold_$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for mode in func shift; do sed -n "s/^AREA /AREA $$mode: /p" $(AREA_DIR)/hold_$$mode.log; done; \
+	if [ $$failed -ne 0 ]; then tail -n 3 $(AREA_DIR)/hold_func.log $(AREA_DIR)/hold_shift.log; exit 1; fi
+	@set -o pipefail; python3 scripts/area_report.py summarize --dir $(AREA_DIR) | tee $(AREA_DIR)/summary.log

@@ -193,6 +193,8 @@ Other records
   clones, with the release bars (release_r2, release_r3).
 - ``handoff_r4.rst``: the hand-off folders of both revisions and each port's
   slack with the stand-alone SDC against sign-off's reading, per corner.
+- ``area_r1.rst``: the hold buffers and register output inverters of A0 by
+  what they serve, and the hold slack at FF without the buffers.
 - ``layout_r8_routed.png`` and ``layout_r8_congestion.png``: the routed A0
   layout and the global-route congestion map of its clock tree database.
 - The loop slack and the clock-gating check of each stage are in the layout

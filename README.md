@@ -152,6 +152,7 @@ floorplan and scan check, and ends with a line `ci: N passed, N failed`.
 | `make b0-src`, `b0-synth`, `b0-eco` | the B0 RTL (the A0 RTL with `eco/b0/rtl.patch`), its synthesis, and the ECO on the routed A0 layout |
 | `make b0-bench`, `b0-traces`, `b0-eco-checks` | the B0 testbench runs, the A0 port traces held on B0 cycle for cycle, and scan shift and X check on B0 |
 | `make layout-reports` | cell classes, functional and scan hold, room around the units, pictures, congestion map and IR per rail |
+| `make area-report` | hold buffers by path class with their endpoints' hold slack at FF with and without them, and the inverters on register outputs by load, into `build/area` (about 20 s) |
 | `make bench` | the testbench's twelve runs in the simulator |
 | `make scan-sim`, `make xcheck`, `make check-cases` | scan shift through every chain, the four-state X check, and the bad inputs each must catch |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
