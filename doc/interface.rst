@@ -369,9 +369,13 @@ to every packet accepted after it, the next one included.
 Without back-pressure every packet is processed a fixed number of cycles
 after it is accepted, so a testbench can rely on these cases. A mode write
 accepted right behind a combinable write that leaves its line partly
-filled is refused, because that line is still open. A mode write is taken
-when every TLP of the writes accepted before it has left at the egress and
-no empty barrier was accepted in the two cycles before it.
+filled is refused, because that line is still open. A combinable write
+that fills a whole line of an otherwise empty block holds its slot until the
+header of its TLP has entered the egress FIFO, whatever the credits, so a
+mode write accepted 1 to 7 cycles after it is refused and one accepted 8 or
+more cycles after it is taken. A mode write is taken when every TLP of the
+writes accepted before it has left at the egress and no empty barrier was
+accepted in the two cycles before it.
 
 A core-domain reset clears ``PAIR`` and ``CTRL_REFUSED``, so the block leaves
 that reset with pair mode off. A PCIe-domain reset keeps both, and since its

@@ -94,13 +94,142 @@ sides of each proof:
    * - bad
      - not equivalent, found by equivalence checking (exit 1)
 
-What these proofs leave out is as for A0. Survivor 10 (``drain_busy`` stuck
-at 0) has no proof and no test; the README says why.
+What these proofs leave out is as for A0.
+
+Run b0_mut_r1: B0's own runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the release bars the extra bench does not count. In run release_r3
-(``runs/release_r2.rst``) B0's own twelve runs left survivors 22
-(``line_table.sv``: ``~new_line_full`` stuck at 1) and 97
-(``order_control.sv``: ``~pending_turn`` stuck at 1) besides 10, 19 and
-109: 27 of 30 and 18 of 20 caught, above the bars of 26 and 14. The extra
-bench's A0 runs catch both; no run of B0's own list does yet, and none has
-been written for them.
+(``runs/release_r2.rst``) B0's own twelve runs left survivors 10, 22 and 97
+besides 19 and 109, 27 of 30 and 18 of 20 caught. Of the extra bench's A0
+runs, ``sameline`` (seed 3) caught 22 and ``review`` (seed 10) caught 97;
+nothing caught 10. We added three phases to two pair-mode runs of the list,
+and the list itself stays as it was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - fault
+     - caught by
+     - first failure
+   * - 22
+     - ``~new_line_full`` stuck at 1 in the open bit of one line-table
+       entry, so a line that one write fills stays open while it closes
+     - ``pair_full_lines`` in ``ordering`` (seed 14, pair)
+     - line 03c3c0000000054 carries writes 4715 and 4716 that can't share
+       one line
+   * - 97
+     - ``~pending_turn`` stuck at 1, so a pending write always wins the
+       close port over a line append
+     - ``pair_flood`` in ``ordering`` (seed 14, pair)
+     - pair flood: an idle line waited 753 cycles behind partial writes
+   * - 10
+     - ``drain_busy`` stuck at 0, so a slot counts as free once its line
+       has left the closed list
+     - ``mode_write_boundary`` in ``pair_config`` (seed 13)
+     - register 000 read 0000000000000001, expected 0000000000000000
+
+- ``pair_full_lines`` writes a whole line with one write, then the same
+  line again from the same stream, with every table entry in turn and on
+  both streams of pairs 1, 3, 5 and 7. Open lines of stream 30 hold the
+  entries below, as in the A0 sweep. In the first round the second write
+  comes in the next cycle. In the other three an empty barrier of the other
+  stream of the pair first closes two or three of its lines, so the whole
+  line waits for the close port, and the second write comes 1, 2 or 3
+  cycles behind. Each round catches mutant 22 on its own. Without the held
+  lines, a second write 1 to 3 cycles behind no longer catches it.
+- ``pair_flood`` is the A0 review flood in pair mode. Partial writes of 15
+  pairs come one a cycle, each pair every 15 cycles so that its shared
+  pending write never holds the ingress, while an idle line of pair 15
+  (stream 31, then 30) must leave within ``2 * IDLE_LIMIT + 4 + 150`` core
+  cycles, 194 at ``IDLE_LIMIT`` 20. On the B0 RTL it leaves after 57.
+- ``mode_write_boundary`` checks the cycle from which a mode write is
+  taken, measured below.
+
+The trials ran the simulator on sign-off's mutated netlist, one mutant
+selected at a time. That netlist came from a first mutants run, which was
+stopped once it had written it, because the bench copy changed while the
+run was building it. Run b0_mut_r1 is ``signoff run
+signoff/estevan_wce_b0.toml --only mutants -j 4`` on the finished bench
+(522 s). By the design's own bench alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - release_r3
+     - b0_mut_r1
+     - bar
+   * - all modules
+     - 27 of 30 (90%)
+     - 29 of 30 (96.7%)
+     - 26
+   * - control
+     - 18 of 20 (90%)
+     - 19 of 20 (95%)
+     - 14
+
+Only 19 (all modules) and 109 (control) survive, both proved above. In the
+check's own build the twelve runs take 10.0 s of CPU together, against the
+40 s allowed. The ordering run grew from 29,755 to 33,817 core cycles
+(37.6 us, against its watchdog of 200 us).
+
+Mode-write boundary
+~~~~~~~~~~~~~~~~~~~
+
+The specification said when a mode write is taken (every slot free, no
+barrier pending) but not in which cycle of a quiet block the last slot
+frees. Run b0_ctrl_sweep_r1 measured it with a scratch test in a copy of
+the B0 testbench, on the B0 RTL and on a copy with mutant 10 at line 276 of
+``estevan_wce.sv``. Each case starts from an empty block without
+back-pressure, writes the packets below, then a mode write ``k`` cycles
+behind the last of them (``k`` from 1 to 40), and reads ``CTRL`` and
+``ERR_STATUS``. The cases cover both directions of the pair bit, streams 0,
+1, 6, 13, 30 and 31, a new line address every time, and three credit
+states: prompt credits with 24 header and 192 data credits held, prompt
+credits with 1 and 16 held, and no credits at all. The last refused and the
+first taken ``k`` were the same across all of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - packets before the mode write
+     - B0 RTL, refused up to, taken from
+     - mutant 10
+   * - one combinable write that fills a line
+     - 7, 8
+     - 3, 4
+   * - two or four whole lines in consecutive cycles, also of two streams
+       or adjacent in one block; a line filled by two writes, back to back
+       or 5 cycles apart
+     - 7, 8
+     - 3, 4
+   * - a partial write; a barrier write; a half line closed by an empty
+       barrier
+     - 8, 9
+     - 4, 5
+   * - a line with holes closed by an empty barrier; a half line closed by
+       a barrier write or by a partial write to it
+     - 9, 10
+     - 5, 6
+
+The boundary is therefore fixed for given traffic, whatever the stream,
+address, credits or direction. It depends on the class of the last packet
+(a pending write takes one cycle more than a line that closes by filling)
+and on the number of TLPs the drain still has to form (one cycle for each
+beyond the first). With no credits the write is still taken at 8, because
+the header is in the egress FIFO although the TLP has not left. In every
+case the ``CTRL_REFUSED`` flag agreed with ``CTRL``, and every ``k`` past the
+boundary was taken.
+
+``mode_write_boundary`` (in ``pair_config``) checks the first row. It
+writes one whole line of stream 12 or 13 into an empty block and then a
+mode write 7 cycles behind, which must be refused, or 8 cycles behind,
+which must be taken, four times in each direction. The bench fails if the
+packets are not accepted at the spacing meant. The interface
+specification states this rule (Pair mode, Changing the bit): a mode write
+accepted 1 to 7 cycles after a combinable write that fills a whole line of
+an otherwise empty block is refused, and one accepted 8 or more cycles after
+it is taken. The sweep covered no back-pressure, no idle or eviction close
+and no traffic on other streams, and it is not a make target.

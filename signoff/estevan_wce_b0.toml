@@ -82,7 +82,7 @@ plusargs = [
     "+test=packing +seed=5",
     "+test=credits +seed=6",
     "+test=reset_core +seed=8",
-    "+test=reset_pcie +seed=9",
+    "+test=reset_pcie +seed=33",
     "+test=review +seed=10",
 ]
 

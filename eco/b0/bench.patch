@@ -377,7 +377,18 @@
  
      // partial write then a combinable write to the same dword
      send_write(0, a, 16'h00FF);
-@@ -1087,6 +1098,7 @@
+@@ -895,6 +906,10 @@
+     entry_sweep(1, 16'h40);
+     entry_sweep(2, 16'h40);
+     entry_sweep(3, 16'h40);
++    if (pair) begin
++      pair_full_lines();
++      pair_flood();
++    end
+   endtask
+ 
+   // Directed recipes from the protocol model check.
+@@ -1087,6 +1102,7 @@
  
    task automatic test_packing();
      bit [31:0] upper = 32'hABCD_0001;
@@ -385,7 +396,7 @@
      config_write(REG_IDLE_LIMIT, 8);
      wait_sent();
      // whole lines in address order, one write each and two writes each
-@@ -1336,9 +1348,12 @@
+@@ -1336,9 +1352,12 @@
      // a write is offered at the edge after the reset falls and when ready rises
      combinable_only = 1;
      random_traffic(10);
@@ -398,7 +409,7 @@
      random_traffic(200);
      combinable_only = 0;
      credit_mode = CREDIT_PROMPT;
-@@ -1353,8 +1368,10 @@
+@@ -1353,8 +1372,10 @@
      combinable_only = 1;
      wait_tlp_start(0);
      core_reset(9);
@@ -409,7 +420,7 @@
      combinable_only = 0;
      percent_config = 4;
      random_traffic(300);
-@@ -1394,17 +1411,21 @@
+@@ -1394,17 +1415,21 @@
      end
      credit_mode = CREDIT_PROMPT;
      drain();
@@ -431,7 +442,7 @@
      credit_mode = CREDIT_PROMPT;
      random_traffic(200);
      combinable_only = 0;
-@@ -1696,6 +1717,345 @@
+@@ -1696,6 +1721,441 @@
      wait_sent();
    endtask
  
@@ -627,6 +638,8 @@
 +      $display("pair_config: mode write to %0d behind %0d whole lines taken from %0d idle cycles on", !from, lines, first_taken);
 +    end
 +
++    mode_write_boundary();
++
 +    // random traffic on a few pairs with register reads
 +    set_pair(1);
 +    make_pools();
@@ -637,6 +650,100 @@
 +    random_traffic(800);
 +    read_mode = READ_TAKE;
 +    credit_mode = CREDIT_PROMPT;
++  endtask
++
++  // A line that one write fills, then more writes of its stream to the same line, with every table entry in turn
++  // on both streams of several pairs. Each later write opens a new line. Open lines of stream 30 hold the entries
++  // below, as in entry_sweep. From the second round on, an empty barrier of the other stream closes a few of its
++  // lines first, so that the whole line waits for the close port and a write a few cycles behind still finds it.
++  task automatic pair_full_lines();
++    bit [15:0] filler_mask = 16'h0010;
++    int held_lines[4] = '{0, 2, 2, 3};
++    for (int round = 0; round < 4; round++) begin
++      bit [31:0] upper = 32'h0F0F_0000 + 32'(round * 4);
++      int even = 2 + 4 * round;
++      int held = held_lines[round];
++      int gap = round;
++      config_write(REG_IDLE_LIMIT, 16'hFFFF);
++      wait_sent();
++      wait_core(20);
++      for (int entry = 0; entry + held < ENTRIES; entry++) begin
++        int stream = even + entry % 2;
++        bit [57:0] x = block_line(upper, entry, 0);
++        if (entry == ENTRIES - 1) send_write(30, block_line(upper + 1, 0, 0), ~filler_mask);
++        for (int i = 0; i < held; i++) send_write(stream ^ 1, block_line(upper + 2, entry, i), 16'h0001);
++        if (held > 0) send(write_packet(stream ^ 1, block_line(upper + 2, entry, 3), 0, 4'hF, 4'hF, 1));
++        send_write(stream, x, 16'hFFFF);
++        send_write(stream, x, 16'h0001, gap);
++        send_write(stream, x, 16'hFFFE);
++        send_write(30, block_line(upper + 1, entry, 0), filler_mask, 12);
++      end
++      send(write_packet(30, block_line(upper + 1, 0, 0), 0, 4'hF, 4'hF, 1, 12));
++      drain_all(16'h40);
++    end
++  endtask
++
++  // Partial writes of 15 pairs, one a cycle, do not starve an idle line of the 16th. Each pair gets a partial
++  // write every 15 cycles, so its shared pending write never holds the ingress.
++  task automatic pair_flood();
++    int limit = 20;
++    int worst = 0;
++    config_write(REG_IDLE_LIMIT, limit);
++    wait_sent();
++    for (int round = 0; round < 2; round++) begin
++      int idle_stream = 31 - round;
++      realtime written;
++      longint start_count = sop_count_by_stream[idle_stream];
++      int latency;
++      for (int i = 0; i < 40; i++) send(flood_partial(round, i));
++      send_write(idle_stream, block_line(32'h5E5F, round, 0), 16'h00F0);
++      while (ingress_queue.size() > 0) @(core_tick);
++      written = $realtime;
++      for (int i = 40; i < 400; i++) begin
++        while (ingress_queue.size() > 8) @(core_tick);
++        send(flood_partial(round, i));
++      end
++      while (sop_count_by_stream[idle_stream] == start_count && $realtime - written < 3000 * core_period) @(core_tick);
++      latency = (sop_count_by_stream[idle_stream] == start_count) ? 9999 : $rtoi((last_sop_time[idle_stream] - written) / core_period);
++      if (latency > worst) worst = latency;
++      wait_sent();
++    end
++    $display("pair flood: idle line left %0d core cycles after its write at most", worst);
++    if (worst > 2 * limit + 4 + 150) model.fail($sformatf("pair flood: an idle line waited %0d cycles behind partial writes", worst));
++    drain_all();
++  endtask
++
++  function automatic packet_t flood_partial(int round, int i);
++    int stream = 2 * (i % 15) + (i / 15) % 2;
++    return write_packet(stream, block_line(32'h5E5E, 1000 * round + i, 0), 16'h0001 << (i % 16), 4'h1, 4'hF);
++  endfunction
++
++  // Without back-pressure, a mode write 8 cycles behind a write that fills a whole line of an empty block is
++  // taken, and one 7 cycles behind it is refused, in either direction and on either stream of a pair.
++  task automatic mode_write_boundary();
++    bit [31:0] upper = 32'h0B1B_0000;
++    for (int step = 0; step < 8; step++) begin
++      bit from = step % 2;
++      int spacing = 7 + (step / 2) % 2;
++      int stream = (step < 4) ? 12 : 13;
++      int write_id;
++      set_pair(from);
++      config_write(REG_ERR_STATUS, 64'h8);
++      wait_sent();
++      wait_core(20);
++      write_id = model.next_id;
++      send_write(stream, block_line(upper, step, step % 4), 16'hFFFF);
++      model.ctrl_expect = (spacing == 8);
++      send(config_packet(2'd1, REG_CTRL, {63'd0, !from}, spacing - 1));
++      config_read(REG_CTRL);
++      config_read(REG_ERR_STATUS);
++      wait_sent();
++      if (model.by_id[write_id + 1].cycle - model.by_id[write_id].cycle != spacing)
++        model.fail($sformatf("bench: mode write accepted %0d cycles behind the line, meant %0d",
++                             model.by_id[write_id + 1].cycle - model.by_id[write_id].cycle, spacing));
++    end
++    config_write(REG_ERR_STATUS, 64'h8);
++    wait_sent();
 +  endtask
 +
 +  // R5: a barrier on one stream of a pair while the other waits for its stale lines or holds a pending write
@@ -777,7 +884,7 @@
    // MAIN
  
    initial begin : watchdog
-@@ -1711,6 +2071,7 @@
+@@ -1711,6 +2171,7 @@
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
      shared = $test$plusargs("shared");
@@ -785,7 +892,7 @@
      rng_test = new(64'(seed) * 3 + 1);
      rng_core = new(64'(seed) * 5 + 2);
      rng_pcie = new(64'(seed) * 7 + 3);
-@@ -1723,6 +2084,7 @@
+@@ -1723,6 +2184,7 @@
      @(core_tick);
      rst_core_n = 1;
      wait_ready();
@@ -793,7 +900,7 @@
  
      case (test_name)
        "random": test_random();
-@@ -1736,6 +2098,7 @@
+@@ -1736,6 +2198,7 @@
        "review": test_review();
        "workload": test_workload();
        "linklimited": test_linklimited();
