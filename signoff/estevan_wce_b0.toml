@@ -109,3 +109,11 @@ reason = "B0 adds the CTRL pair-mode flop and the ERR_STATUS refusal flop, each 
 figure = "eco_cells_added_and_moved"
 value = "cells_added + cells_moved"
 max = 150
+
+# PLANTED FAULTS
+# A copy whose closed lists outlive a PCIe-domain reset must fail the reset
+# runs. The fault goes into rtl/, so the B0 copy of the RTL is made again.
+[[fault]]
+patch = "tests/cases/reset_closed_lists_kept.patch"
+build = "make b0-bench-src"
+fails = "bench"
