@@ -110,10 +110,10 @@ commit ec0090c.
      - 100 pass
    * - B0 ``reset_pcie +pair``, 100 seeds
      - 99 pass, seed 165 fails
-     - 99 pass, seed 165 fails
+     - 99 pass, seed 165 fails (100 pass after r2)
    * - B0 ``reset_core +pair``, 100 seeds
      - 100 pass
-     - 100 pass
+     - 100 pass (also after r2)
    * - ``make bench`` (twelve runs)
      - 12 pass, 16.0 s
      - 12 pass, 15.0 s
@@ -153,22 +153,53 @@ and a read placed among the waiting writes::
     BENCH FAIL 17079000 bench: packet 2012 (CONFIG_WRITE) may be lost to a PCIe reset, and its effect is unknown
     BENCH FAIL 17079000 bench: read 2013 may be lost to a PCIe reset
 
+B0 seed 165, run reset_seeds_r2
+-------------------------------
+
+In pair mode, ``reset_pcie`` writes ``CTRL`` right behind a write that
+leaves its line open, so that the mode write is refused, and after the
+second reset it checks that ``PAIR`` and ``CTRL_REFUSED`` were kept. At
+seed 165 the mode write was accepted 22 cycles before the reset while
+``ing_ready`` was mostly low, and the flush dropped it unprocessed, which
+the specification allows. The B0 model still took it as refused::
+
+    reset_pcie seed 165: BENCH FAIL 12215000 register 010 read 0000000000000004, expected 000000000000000c
+
+The B0 bench patch now guards such a write. A mode write whose outcome the
+B0 model takes as known, or learns from the ``CTRL`` read behind it, fails
+with a ``bench:`` message when it may be lost to a PCIe reset. A mode write
+of open outcome needs no guard, because it must keep the pair bit and the
+model already leaves ``CTRL_REFUSED`` unknown after it. The phase now reads
+``ERR_STATUS`` right behind the mode write and waits for the data before it
+goes on towards the reset. That read shows the write processed and also
+checks ``CTRL_REFUSED`` before the reset. The reset during a TLP, the reads
+after it and the first packets after ``ing_ready`` rises are unchanged.
+
+With the guard and the old phase, 47 of the 200 seeds from 100 to 299
+stopped at the mode write::
+
+    reset_pcie seed 165: BENCH FAIL 12154000 bench: mode write 829 may be lost to a PCIe reset, so PAIR and CTRL_REFUSED are unknown
+
+At two of them (165 and 259) the write was in fact dropped, and the old
+bench failed on ``ERR_STATUS`` after the reset as well. A copy of the new
+bench with the mode write moved among the writes that wait behind the read
+of the last phase stopped once at each of seeds 17 and 165 with the same
+message.
+
+In run reset_seeds_r2, ``make b0-reset-seeds`` passed all 404 runs, both
+reset tests at seeds 100 to 299, 17 and 165 (four at a time, 160 s).
+``make b0-bench`` passed all 19 runs and ``make b0-traces`` reported
+``0 of 12 runs differ``. Sign-off's mutant check alone (run b0_mut_r2)
+caught 29 of 30 and 19 of 20 by the design's own bench, as before. The A0
+testbench and model are unchanged and were not run again.
+
 Open and not run
 ----------------
 
-- B0 ``reset_pcie +pair`` seed 165 fails before and after
-  (``register 010 read 0000000000000004, expected 000000000000000c``). Its
-  pair-mode phase writes ``CTRL`` just before the second reset so that the
-  write is refused. Here that write was accepted 22 cycles before the reset
-  while ``ing_ready`` was mostly low, and the flush dropped it, so
-  ``CTRL_REFUSED`` stayed 0. The specification allows this, and the B0 model
-  still takes a ``CTRL`` write as processed. This is a fault of the bench.
-  Either that phase reads ``ERR_STATUS`` back before the reset, or the B0
-  model leaves ``CTRL_REFUSED`` unknown when such a write may be lost.
 - After the two random resets the first counter read has a range of up to
   106. The specification gives no tighter bound without evidence. The range
   closes at that read.
-- Sign-off was not run in this record. The planted RTL reset fault stands
-  in sign-off's faults check (the README, Status).
-- B0's extra bench in its sign-off configuration still lists
-  ``reset_pcie +seed=9``.
+- Sign-off was not run in this record apart from the mutant check of
+  b0_mut_r2. The planted RTL reset fault stands in sign-off's faults check
+  (the README, Status). B0's extra bench in its sign-off configuration
+  takes ``reset_pcie`` at seed 33, as A0's list does.

@@ -165,7 +165,18 @@
      endfunction
  
      // a candidate for a data value the bench is about to offer
-@@ -432,6 +498,7 @@
+@@ -423,6 +489,10 @@
+       if (p.kind == 2'd3 || p.set_empty_write ||
+           p.kind == 2'd1 && (offset == REG_IDLE_LIMIT || offset == REG_ERR_STATUS || !listed(offset)))
+         fail($sformatf("bench: packet %0d (%s) may be lost to a PCIe reset, and its effect is unknown", p.id, p.cls.name()));
++      // A mode write of open outcome keeps the pair bit and already leaves CTRL_REFUSED unknown, so only one
++      // whose outcome the model takes as known, or learns from a read, is checked.
++      if (p.kind == 2'd1 && offset == REG_CTRL && p.ctrl_taken inside {1, 0, -2})
++        fail($sformatf("bench: mode write %0d may be lost to a PCIe reset, so PAIR and CTRL_REFUSED are unknown", p.id));
+     endfunction
+ 
+     // marker in the acceptance order for the counter model
+@@ -432,6 +502,7 @@
        p.cls = cls;
        p.cycle = cycle;
        lag_queue.push_back(p);
@@ -173,7 +184,7 @@
      endfunction
  
      // TLP CHECK
-@@ -638,14 +705,20 @@
+@@ -638,14 +709,20 @@
  
      function void check_order(wce_packet y, int min_pend, string tag);
        int s = y.stream;
@@ -194,7 +205,7 @@
        for (int i = 0; i < partials[s].size(); i++) begin
          int p = partials[s][i];
          if (p < y.id && pend_dwords.exists(p))
-@@ -655,7 +728,7 @@
+@@ -655,7 +732,7 @@
          for (int i = 0; i < partial_need[y.id].size(); i++) begin
            closed_before_t c = partial_need[y.id][i];
            for (int d = 0; d < 16; d++) begin
@@ -203,7 +214,7 @@
              if (!dword_queue.exists(key)) continue;
              for (int j = 0; j < dword_queue[key].size(); j++) begin
                dword_entry_t e = dword_queue[key][j];
-@@ -669,9 +742,16 @@
+@@ -669,9 +746,16 @@
        end
      endfunction
  
@@ -221,7 +232,7 @@
        while (partials[stream].size() > 0 && partials[stream][0] < low && !pend_dwords.exists(partials[stream][0]))
          void'(partials[stream].pop_front());
      endfunction
-@@ -755,6 +835,8 @@
+@@ -755,6 +839,8 @@
            lines.delete();
            idle_limit = 16'h40;
            err_status = 0;
@@ -230,7 +241,7 @@
            writes_low = 0;
            writes_high = 0;
            merges_low = 0;
-@@ -783,8 +865,11 @@
+@@ -783,8 +869,11 @@
              end
              BARRIER, EMPTY_BARRIER: begin
                if (p.optional) begin
@@ -244,7 +255,7 @@
              end
              EMPTY_WRITE: begin
                if (!err_status[ERR_EMPTY_WRITE] && p.optional)
-@@ -882,7 +967,25 @@
+@@ -882,7 +971,25 @@
            idle_limit = value[15:0];
            idle_change_cycle = p.cycle;
          end
@@ -271,7 +282,7 @@
          default: ;
        endcase
      endfunction
-@@ -894,10 +997,22 @@
+@@ -894,10 +1001,22 @@
        e.low = 0;
        e.high = 0;
        e.tlp_count = 0;
@@ -296,7 +307,7 @@
          REG_WRITES_IN: begin e.low = writes_low; e.high = writes_high; end
          REG_MERGES: begin e.low = merges_low; e.high = merges_high; end
          REG_EVICTIONS: begin e.low = 0; e.high = evictions_high; end
-@@ -912,11 +1027,26 @@
+@@ -912,11 +1031,26 @@
        if (p.expect_value >= 0) begin
          e.low = p.expect_value;
          e.high = p.expect_value;
@@ -323,7 +334,7 @@
      function void read_returned(bit [63:0] value);
        if (read_ids.size() > 0) processed_up_to(read_ids.pop_front());
        read_got.push_back(value);
-@@ -929,6 +1059,7 @@
+@@ -929,6 +1063,7 @@
          bit [63:0] v = read_got.pop_front();
          reads_checked++;
          last_read_value = v;
@@ -331,7 +342,7 @@
          if (e.tlp_count) begin
            if (v[63:32] != 0) fail($sformatf("TLPS_OUT read %h has upper bits set", v));
            if (e.exact && !e.tlps_known) begin
-@@ -940,6 +1071,9 @@
+@@ -940,6 +1075,9 @@
              fail($sformatf("TLPS_OUT read %0d, but %0d TLPs had left before the read", v, e.tlps_seen + tlps_offset));
            if (v < tlps_last_read) fail($sformatf("TLPS_OUT read %0d after %0d", v, tlps_last_read));
            tlps_last_read = v;
@@ -442,7 +453,7 @@
      credit_mode = CREDIT_PROMPT;
      random_traffic(200);
      combinable_only = 0;
-@@ -1696,6 +1721,441 @@
+@@ -1696,6 +1721,443 @@
      wait_sent();
    endtask
  
@@ -862,13 +873,15 @@
 +    end
 +  endtask
 +
-+  // CTRL_REFUSED set for certain: a write of CTRL right behind one that leaves its line open.
++  // CTRL_REFUSED set for certain: a write of CTRL right behind one that leaves its line open. The read behind
++  // it must return before the reset, because a write still in the pipeline may be flushed unprocessed.
 +  task automatic refuse_ctrl();
 +    wait_sent();
 +    send_write(10, block_line(32'h0E10_0000 + rng_test.below(1000), 0, 0), 16'h00FF);
 +    model.ctrl_expect = 0;
 +    config_write(REG_CTRL, 64'h0);
-+    wait_sent();
++    config_read(REG_ERR_STATUS);
++    settle_reads();
 +  endtask
 +
 +  // A core reset clears the pair bit and a PCIe reset keeps it.
@@ -884,7 +897,7 @@
    // MAIN
  
    initial begin : watchdog
-@@ -1711,6 +2171,7 @@
+@@ -1711,6 +2173,7 @@
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
      shared = $test$plusargs("shared");
@@ -892,7 +905,7 @@
      rng_test = new(64'(seed) * 3 + 1);
      rng_core = new(64'(seed) * 5 + 2);
      rng_pcie = new(64'(seed) * 7 + 3);
-@@ -1723,6 +2184,7 @@
+@@ -1723,6 +2186,7 @@
      @(core_tick);
      rst_core_n = 1;
      wait_ready();
@@ -900,7 +913,7 @@
  
      case (test_name)
        "random": test_random();
-@@ -1736,6 +2198,7 @@
+@@ -1736,6 +2200,7 @@
        "review": test_review();
        "workload": test_workload();
        "linklimited": test_linklimited();
