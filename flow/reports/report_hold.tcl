@@ -13,28 +13,12 @@ foreach name {HOLD_DEF HOLD_SPEF HOLD_SDC} {
 }
 
 # ONE CORNER
-set corner $::env(HOLD_CORNER)
-set libraries [dict create \
-    slow "$::env(WC_NLDM_LIB_FILES) $::env(SRAM_LIB)" \
-    typical "$::env(TC_NLDM_LIB_FILES) $::env(SRAM_LIB)" \
-    fast "$::env(BC_NLDM_LIB_FILES) $::env(SRAM_LIB)"]
-if {![dict exists $libraries $corner]} { fail "unknown corner $corner" }
-foreach library [dict get $libraries $corner] { read_liberty $library }
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
-read_def $::env(HOLD_DEF)
-
-# The port budgets follow the mean clock arrival, which the constraints
-# measure as they are read, so the parasitics come first.
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(HOLD_SPEF)
-
 # A SPEF of another netlist is read with warnings only, so the drivers left
 # without parasitics are counted. A matching SPEF leaves about a hundred, and
 # more than one net in 200 fails.
-sta::with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { fail "no parasitic annotation report" }
+source [file join [file dirname [info script]] read_routed.tcl]
+set corner $::env(HOLD_CORNER)
+set unannotated [read_routed $corner $::env(HOLD_DEF) $::env(HOLD_SPEF)]
 set driver_limit [expr {[llength [[ord::get_db_block] getNets]] / 200}]
 puts "HOLD parasitics: $unannotated drivers without parasitics (limit $driver_limit)"
 if {$unannotated > $driver_limit} { fail "$::env(HOLD_SPEF) leaves $unannotated drivers without parasitics" }

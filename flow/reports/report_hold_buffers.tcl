@@ -24,25 +24,10 @@ if {![llength $endpoints]} { fail "$::env(AREA_ENDPOINTS) lists no endpoints" }
 puts "AREA listed [llength $endpoints] endpoints"
 
 # ONE CORNER
-set corner $::env(AREA_CORNER)
-set libraries [dict create \
-    slow "$::env(WC_NLDM_LIB_FILES) $::env(SRAM_LIB)" \
-    typical "$::env(TC_NLDM_LIB_FILES) $::env(SRAM_LIB)" \
-    fast "$::env(BC_NLDM_LIB_FILES) $::env(SRAM_LIB)"]
-if {![dict exists $libraries $corner]} { fail "unknown corner $corner" }
-foreach library [dict get $libraries $corner] { read_liberty $library }
-read_lef $::env(TECH_LEF)
-read_lef $::env(SC_LEF)
-foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
-read_def $::env(AREA_DEF)
-
-# The port budgets follow the mean clock arrival, which the constraints
-# measure as they are read, so the routed parasitics come first, as in
-# sign-off. The reference pins stay when the wires are estimated later.
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(AREA_SPEF)
-sta::with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { fail "no parasitic annotation report" }
+# The routed parasitics come first, as in sign-off, and the reference pins of
+# the port budgets stay when the wires are estimated later.
+source [file join [file dirname [info script]] read_routed.tcl]
+set unannotated [read_routed $::env(AREA_CORNER) $::env(AREA_DEF) $::env(AREA_SPEF)]
 set block [ord::get_db_block]
 if {$unannotated > [llength [$block getNets]] / 200} { fail "$::env(AREA_SPEF) leaves $unannotated drivers without parasitics" }
 
