@@ -48,7 +48,7 @@ the table of runs.
 | ECO size | at most 150 cells added or moved | — | 100 added, 0 moved, 3 resized; new flops on existing leaves and chains, clock tree frozen |
 | size | about 49,000 placed cells, 19 SRAMs | 65,980 cells without fill and taps (breakdown in the plan, Measured size) | 66,080 |
 | power, workload at TT | — | 156.2 mW | 156.3 mW |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 93.3% and 95% with the extra bench, 90% and 90% without it (release run `release_r3`) |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 96.7% and 95% by B0's own runs, which a release run counts (run `b0_mut_r2`; 90% and 90% at release 1.0) |
 | DRC, LVS, equivalence, gate-level bench | clean | pass | pass |
 
 ## Status
@@ -93,19 +93,24 @@ Still open or weak:
 
 - Size: 65,980 cells against the 49,000 planned (limit 98,000). Hold buffers
   for the 16 ps margin (11,012) and inverters on QN-only scan flops (7,144)
-  make most of the difference (the plan, Measured size).
-- The A0 testbench's model treats packets accepted more than 8 cycles before
-  a PCIe-domain reset as processed; `reset_pcie` with seeds 33 and 47 fails on
-  that, on A0 and B0 alike. The B0 model has it fixed; the A0 bench, which
-  signs A0 off, is unchanged.
-- B0 mutant survivors 22 (`~new_line_full` stuck at 1 in the line table)
-  and 97 (`~pending_turn` stuck at 1 in the order control) are caught only
-  by the A0 runs of B0's extra bench, which a release run does not count
-  (run `release_r3`: 90% of all and 90% of control mutants, against bars of
-  85% and 70%). No pair-mode test of B0's own list catches them yet.
-- B0 mutant survivor 10 (`drain_busy` stuck at 0) moves the cycle from which
-  a mode write is taken. The specification does not fix that cycle, so no
-  test from it can reject the mutant.
+  make most of the difference (the plan, Measured size). Run `area_r1`
+  (`runs/area_r1.rst`) sorts them: 4,925 hold buffers sit on input port
+  paths, all needed (worst -35.5 ps at FF without them), while most of the
+  3,723 on scan paths only keep the 16 ps margin.
+- After the two random PCIe-domain resets of `reset_pcie`, up to 105 packets
+  have no sign of being processed, so the first counter read after them
+  accepts a range up to 106 wide (run `reset_seeds_r1`,
+  `runs/reset_seeds.rst`). The specification allows no tighter bound without
+  such a sign. A later phase holds one reset check to a range of 6.
+- The specification fixes the cycle from which a mode write is taken only
+  behind one write that fills a whole line. The other cases measured in run
+  `b0_ctrl_sweep_r1` (`runs/mutants.rst`, Mode-write boundary) are recorded,
+  not specified, and no back-pressure case was measured.
+- In the area report's trial under openroad's timer, 2,677 scan inputs of
+  registers behind clock gates were left untimed in shift mode; the router's
+  timer, which the report uses, times all 3,601 scan endpoints, the worst at
+  +12.4 ps at FF on routed wires (run `area_r1`). How sign-off's own timer
+  treats them was not examined.
 - The hand-off SDC picks one reference pin for the three corners, where
   sign-off picks one per corner. Measured in run `handoff_r4`
   (`runs/handoff_r4.rst`): single port slacks move by up to 25.7 ps, the
@@ -130,7 +135,7 @@ Still open or weak:
   cover them.
 - `doc/integration.rst`: notes for chip integration.
 - `runs/`: the table of runs and a record of each run that decided something.
-- `RELEASE.rst`: the release note of release 1.0.
+- `RELEASE.rst`: the release notes.
 
 ## Building and testing
 
@@ -154,6 +159,7 @@ floorplan and scan check, and ends with a line `ci: N passed, N failed`.
 | `make layout-reports` | cell classes, functional and scan hold, room around the units, pictures, congestion map and IR per rail |
 | `make area-report` | hold buffers by path class with their endpoints' hold slack at FF with and without them, and the inverters on register outputs by load, into `build/area` (about 20 s) |
 | `make bench` | the testbench's twelve runs in the simulator |
+| `make reset-seeds`, `b0-reset-seeds` | both reset tests at more seeds (`SEEDS`, 100 to 159 by default), on A0 and on B0 in pair mode (outside CI, about 30 s) |
 | `make scan-sim`, `make xcheck`, `make check-cases` | scan shift through every chain, the four-state X check, and the bad inputs each must catch |
 | `make model` | the Murphi models of the ordering protocol (outside CI) |
 | `make mutant-proofs` | proofs that the two mutant survivors equal the RTL, and that a bad mutant is caught (outside CI, about 26 minutes) |
