@@ -180,7 +180,9 @@ Other records
 - ``trial_synthesis.rst``: the first synthesis, the outline and the choice
   of 24 open-line entries.
 - ``b0_estimate.rst``: the size of the B0 change counted on the A0 netlist.
-- ``mutants.rst``: the mutants that survived and what was done about them.
+- ``mutants.rst``: the mutants that survived and what was done about them,
+  with B0's own runs (b0_mut_r1, b0_mut_r2) and the mode-write boundary
+  (b0_ctrl_sweep_r1).
 - ``layout_full_r4.rst``: the whole sign-off with the timing audit finished,
   the worst paths of each mode, and the verdict of the repeat run.
 - ``layout_r6.rst``: the move to the specified outline and the hold repair
@@ -195,6 +197,9 @@ Other records
   slack with the stand-alone SDC against sign-off's reading, per corner.
 - ``area_r1.rst``: the hold buffers and register output inverters of A0 by
   what they serve, and the hold slack at FF without the buffers.
+- ``reset_seeds.rst``: the PCIe-domain reset rule of the testbench's model,
+  both reset tests at more seeds on A0 and B0 (reset_seeds_r1 and r2), and
+  the planted reset fault (faults_r2, b0_faults).
 - ``layout_r8_routed.png`` and ``layout_r8_congestion.png``: the routed A0
   layout and the global-route congestion map of its clock tree database.
 - The loop slack and the clock-gating check of each stage are in the layout

@@ -193,6 +193,21 @@ reset tests at seeds 100 to 299, 17 and 165 (four at a time, 160 s).
 caught 29 of 30 and 19 of 20 by the design's own bench, as before. The A0
 testbench and model are unchanged and were not run again.
 
+Planted reset fault
+-------------------
+
+``tests/cases/reset_closed_lists_kept.patch`` connects the closed lists'
+clear to the core-domain reset alone, so closed lines outlive a PCIe-domain
+reset. Both sign-off configurations list it as a planted fault that the
+bench must fail. Sign-off applies it to a copy of the project (for B0 it
+makes the B0 RTL again from the changed A0 file) and runs the bench there.
+With the new bench, A0's ``reset_pcie`` at seed 33 caught it in run
+faults_r2 (252 s), and B0's pair-mode ``reset_pcie`` at seed 17 in run
+b0_faults (382 s)::
+
+    caught by bench:run/test=reset_pcie,seed=33: BENCH FAIL 10851000 TLP stream 3 addr dde4043d000070c0 length 4: dword 3779010f40001c30 value a30052a5 was never written there, or was issued before, or was lost
+    caught by bench:run/test=reset_pcie,seed=17,pair: BENCH FAIL 11059000 TLP stream 0 addr eda5a28b00006504 length 7: dword 3b6968a2c0001941 value 56bf9eec was never written there, or was issued before, or was lost
+
 Open and not run
 ----------------
 
@@ -200,6 +215,5 @@ Open and not run
   106. The specification gives no tighter bound without evidence. The range
   closes at that read.
 - Sign-off was not run in this record apart from the mutant check of
-  b0_mut_r2. The planted RTL reset fault stands in sign-off's faults check
-  (the README, Status). B0's extra bench in its sign-off configuration
-  takes ``reset_pcie`` at seed 33, as A0's list does.
+  b0_mut_r2 and the faults checks above. B0's extra bench in its sign-off
+  configuration takes ``reset_pcie`` at seed 33, as A0's list does.
