@@ -93,7 +93,7 @@ the detailed placer after repair at global route.
      - 0
      - 0
      - 65.0%
-     - layout_r8_record: figures recorded; layout_full_r9 (release): see layout_full_r9.rst; release_r2 (release, clean clone): SIGNOFF PASS
+     - layout_r8_record: figures recorded; layout_full_r9 (release): see layout_full_r9.rst; release_r2 (release, clean clone): SIGNOFF PASS; release_r5 (release 1.0.1, clean clone): SIGNOFF PASS
    * - ``b0_eco``
      - ECO of B0 on layout_r8, GDS
      - +27.3
@@ -102,7 +102,7 @@ the detailed placer after repair at global route.
      - 0
      - 0
      - 65.0%
-     - b0_r1_part (all but mutants and the audit): passes; b0_r1_record: figures recorded; b0_full_r1: 25 checks pass, the audit timed out (patience missing); b0_full_r2: SIGNOFF PASS, recorded; release_r3 (release, clean clone): SIGNOFF PASS
+     - b0_r1_part (all but mutants and the audit): passes; b0_r1_record: figures recorded; b0_full_r1: 25 checks pass, the audit timed out (patience missing); b0_full_r2: SIGNOFF PASS, recorded; release_r3 (release, clean clone): SIGNOFF PASS; release_r5 (release 1.0.1, clean clone): SIGNOFF PASS
 
 Stage times and memory
 ----------------------
@@ -193,6 +193,8 @@ Other records
   (b0_eco_equiv_r1 and r3, equiv_diag_r1, routed_equiv_r1).
 - ``release_r2.rst``: ``make signoff`` and ``make signoff-b0`` from clean
   clones, with the release bars (release_r2, release_r3).
+- ``release_r5.rst``: ``make signoff`` of release 1.0.1 from a clean clone,
+  both revisions in one call, and the rebuild of release 1.0's layouts.
 - ``handoff_r4.rst``: the hand-off folders of both revisions and each port's
   slack with the stand-alone SDC against sign-off's reading, per corner.
 - ``area_r1.rst``: the hold buffers and register output inverters of A0 by

@@ -27,7 +27,9 @@ both built from commit 4ff489f. In the A0 column, sign-off figures come from
 run `layout_full_r9`; in the B0 column from run `b0_full_r2`. Figures marked
 (flow) come from our own reports on extracted wires of `layout_r8` and
 `b0_eco`, the scan shift and floorplan figures from the make targets named,
-and the cell counts from `make layout-reports` on `layout_r8`.
+and the cell counts from `make layout-reports` on `layout_r8`. Run
+`release_r5` (release 1.0.1, commit 4a761d7) rebuilt both from a clean clone
+and found every recorded sign-off figure equal.
 `runs/signoff.csv` holds the recorded figures of both, and `runs/README.rst`
 the table of runs.
 
@@ -48,46 +50,51 @@ the table of runs.
 | ECO size | at most 150 cells added or moved | — | 100 added, 0 moved, 3 resized; new flops on existing leaves and chains, clock tree frozen |
 | size | about 49,000 placed cells, 19 SRAMs | 65,980 cells without fill and taps (breakdown in the plan, Measured size) | 66,080 |
 | power, workload at TT | — | 156.2 mW | 156.3 mW |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 96.7% and 95% by B0's own runs, which a release run counts (run `b0_mut_r2`; 90% and 90% at release 1.0) |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 96.7% and 95% by B0's own runs, which a release run counts (runs `b0_mut_r2` and `release_r5`; 90% and 90% at release 1.0) |
 | DRC, LVS, equivalence, gate-level bench | clean | pass | pass |
 
 ## Status
 
-Release 1.0 (`RELEASE.rst`). A0 is the layout of run `layout_r8` at the
-specified outline; its whole sign-off with the release bars is run
-`layout_full_r9` (`runs/layout_full_r9.rst`). B0 is the ECO of run `b0_eco`
-on that layout; its whole sign-off is run `b0_full_r2`
-(`runs/b0_eco.rst`). The figures above come from the runs named, on layouts
-built from commit 4ff489f. Clean clones rebuilt both byte for byte and
-signed them off again with the release bars: A0 in run `release_r2`
-(commit 831674b) and B0 in run `release_r3` (commit f502af3), recorded in
-`runs/release_r2.rst`.
+Release 1.0.1 (`RELEASE.rst`), signed off from commit 4a761d7 in run
+`release_r5` (`runs/release_r5.rst`): one `make signoff` from a clean clone
+with an empty build folder and an empty HOME, both revisions in one call,
+with the release bars, in 1 h 40 min. Since release 1.0 (commit 147f54b)
+the RTL, constraints, flow and ECO are unchanged, and so are the layouts:
+A0 is the layout of run `layout_r8` at the specified outline and B0 the ECO
+of run `b0_eco` on it. A clean clone of commit 147f54b rebuilt both DEFs
+and netlists byte for byte equal to those of `release_r5`. What changed is
+the testbench, its model and the B0 bench patch, a planted reset fault that
+both sign-off configurations now run, a further reset seed in B0's extra
+bench, two report and seed targets, and documents.
 
-- A0 is signed off: `SIGNOFF PASS estevan_wce: 29 passed; not applicable:
-  frozen, antenna, rebuilt, levels, faults`, with the release bars and the
-  record compared (runs `layout_full_r9` and, from a clean clone,
-  `release_r2`). Its own checks pass on it: the floorplan check (52.0%
-  within one point, die and core ratio within half a row of 1.4), the scan
-  shift through all 32 chains of the routed netlist, the X check, the SLVT
-  share and the clock skew and insertion check.
-- B0 is signed off: `SIGNOFF PASS estevan_wce_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record`, its figures recorded
-  (run `b0_full_r2`), with the ECO goal at 100 of 150 and the clock tree,
-  pins and outline frozen against A0. The first whole run, `b0_full_r1`,
-  had stopped on the slow-corner audit at its default time-out, since the B0
-  configuration lacked the `patience = 6` of A0's. With the release bars,
-  from a clean clone, run `release_r3` ended `SIGNOFF PASS estevan_wce_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults`. B0's own checks pass
-  (`make b0-eco-checks`, `make b0-traces`).
-- `make signoff` from a clean clone (run `release_r2`, commit 831674b)
-  signed A0 off and passed its own checks, then stopped at the start of
-  B0's sign-off: `make signoff-b0` did not write the B0 design list and
-  bench copy that the B0 configuration reads. Commit f502af3 adds that
-  step, and `make signoff-b0` from another clean clone of it is run
-  `release_r3`. Not run: one `make signoff` of commit f502af3 with both
-  halves in one call (about 4 h 30 min); the fix touches only its B0 half.
-- `make ci` passed from a clean clone with an empty HOME (commit 147f54b,
-  753 s: `ci: 7 passed, 0 failed`). `make handoff` from a clean clone (commit
-  12d07e2) rebuilt A0 and the B0 ECO, whose DEFs equal the signed-off ones
-  byte for byte, and wrote both hand-off folders in 25 minutes.
+- A0 is signed off: `SIGNOFF PASS estevan_wce: 30 passed; not applicable:
+  frozen, antenna, rebuilt, levels` (run `release_r5`), every recorded
+  figure equal to that of run `layout_full_r9`. The faults check, not
+  applicable at 1.0, passes: the PCIe-reset bench catches a copy of the RTL
+  whose closed lines outlive a PCIe-domain reset. Its own checks pass: the
+  floorplan check (52.0% within one point, die and core ratio within half a
+  row of 1.4), the scan shift through all 32 chains of the routed netlist,
+  the X check, the SLVT share and the clock skew and insertion check.
+- B0 is signed off: `SIGNOFF PASS estevan_wce_b0: 31 passed; not
+  applicable: antenna, rebuilt, levels` (run `release_r5`), every recorded
+  figure equal to that of run `b0_full_r2`, with the ECO goal at 100 of 150
+  and the clock tree, pins and outline frozen against A0. Its own list of
+  runs now catches 29 of 30 mutants and 19 of 20 in control logic (27 and 18
+  at 1.0), and it catches the planted reset fault too. Its own checks pass
+  (`make b0-eco-checks`; `make b0-traces` in run `reset_seeds_r2`).
+- The testbench's model now takes a write accepted before a PCIe-domain
+  reset as processed only on evidence that the interface specification ties
+  to processing (`runs/reset_seeds.rst`). `reset_pcie` at seed 33, which
+  failed at 1.0, is in the design's list. Outside CI, both reset tests
+  passed at 100 further seeds each on A0 (run `reset_seeds_r1`), and on B0
+  in pair mode at seeds 100 to 299, 17 and 165 (404 runs, run
+  `reset_seeds_r2`).
+- `make handoff` from a clean clone (commit 12d07e2) wrote both hand-off
+  folders in 25 minutes. The steps that write them and the layouts have not
+  changed since, and it was not run again at 1.0.1.
+- Release 1.0's own runs stay as recorded: `layout_full_r9` and `b0_full_r2`
+  (the figures above), and the clean-clone runs `release_r2` and
+  `release_r3` (`runs/release_r2.rst`).
 
 Still open or weak:
 
@@ -121,6 +128,10 @@ Still open or weak:
   through the B0 synthesis netlist, and sees a netlist with one gate changed
   fail (run `b0_eco_equiv_r3`, `runs/b0_eco.rst`, Equivalence); sign-off's
   `equiv` proves it against the synthesis.
+- Sign-off's notes stand as at 1.0 (`runs/release_r5.rst`, Notes from the
+  reports): its `rtl` check rests 129 of 49,795 compare points on 20,000
+  random cycles rather than a proof, and its DRC deck ran on 54 of the die's
+  266 windows.
 - The limits' comment gives the die as 133.38 x 186.73 um, which is not a
   whole number of rows; the die is 186.84 um tall (692 rows), and the area
   goal (at most 24,950 um2) passes with 24,921 um2.
