@@ -190,5 +190,6 @@ What was not run
 - ``make mutant-proofs``, ``make b0-mutant-proofs``, ``make routed-equiv``,
   ``make b0-eco-equiv`` and ``make model`` were not run again; none of their
   inputs changed since release 1.0.
-- ``make ci`` ran from a fresh clone of the commit that records this run,
-  not inside this run (README, Status).
+- ``make ci`` is not part of this run. It ran from a fresh clone of commit
+  bd40d7f, which records this run, with an empty HOME: ``ci: 7 passed, 0
+  failed`` in 394 s.

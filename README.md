@@ -89,6 +89,8 @@ bench, two report and seed targets, and documents.
   passed at 100 further seeds each on A0 (run `reset_seeds_r1`), and on B0
   in pair mode at seeds 100 to 299, 17 and 165 (404 runs, run
   `reset_seeds_r2`).
+- `make ci` passed from a fresh clone with an empty HOME (commit bd40d7f,
+  394 s: `ci: 7 passed, 0 failed`).
 - `make handoff` from a clean clone (commit 12d07e2) wrote both hand-off
   folders in 25 minutes. The steps that write them and the layouts have not
   changed since, and it was not run again at 1.0.1.
