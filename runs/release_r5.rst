@@ -159,7 +159,10 @@ release_r5 byte for byte. The GDS files differ only in the dates of their
 library and cell headers: with those left out, both A0 GDS files and both
 B0 GDS files have the same SHA-256 over all their records (10,860,055 and
 10,890,128 records). Release 1.0 is therefore still built from its commit,
-and release 1.0.1 signs off the same layouts.
+and release 1.0.1 signs off the same layouts. The committed pictures of the
+layout (``doc/layout.png``, ``runs/layout_r8_routed.png`` and
+``runs/layout_r8_congestion.png``, from run layout_r8, which release_r2
+rebuilt byte for byte) therefore show this release's A0 too.
 
 Notes from the reports
 ----------------------
