@@ -83,7 +83,7 @@ figure = "bench_ingress_accept_pct"   # FIGURE ingress_accept_pct from the workl
 min = 100
 
 # OUTLINE
-# Die 133.38 x 186.73 um: west and east edges 1.4 times north and south, and a
+# Die 133.38 x 186.84 um (692 rows): west and east edges 1.4 times north and south, and a
 # core of 129.06 x 180.63 um that the 24-entry netlist (7,673 um2 of cells and
 # 4,448 um2 of SRAMs) fills to 52% at the start.
 [[goal]]
