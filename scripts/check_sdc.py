@@ -158,14 +158,19 @@ def slack(text):
 
 def slacks(path):
     found = {}
-    for line in open(path):
+    for number, line in enumerate(open(path), 1):
         parts = line.split(" ")
         parts[-1] = parts[-1].rstrip("\n")
-        if parts[0] == "port" and len(parts) == 4:
-            found[("port", parts[1], "max")] = slack(parts[2])
-            found[("port", parts[1], "min")] = slack(parts[3])
-        elif parts[0] in ("registers", "total") and len(parts) == 3:
-            found[(parts[0], parts[1], "")] = slack(parts[2])
+        try:
+            if parts[0] == "port" and len(parts) == 4:
+                found[("port", parts[1], "max")] = slack(parts[2])
+                found[("port", parts[1], "min")] = slack(parts[3])
+            elif parts[0] in ("registers", "total") and len(parts) == 3:
+                found[(parts[0], parts[1], "")] = slack(parts[2])
+            else:
+                raise ValueError
+        except ValueError:
+            raise ValueError(f"{path}:{number}: line not understood: {line.rstrip()}") from None
     return found
 
 
@@ -245,9 +250,16 @@ def self_test():
         if not compare_slacks(reference, corners)[1]:
             print("FAIL self-test: a port slack 0.5 ps off went unnoticed")
             failures += 1
+        open(corners[0], "w").write("port d 12.5 9.0\nport q  9.0\nslack 3\n")
+        try:
+            compare_slacks(reference, corners)
+            print("FAIL self-test: an unparsed slack line went unnoticed")
+            failures += 1
+        except ValueError:
+            pass
     if failures:
         return 1
-    print(f"PASS self-test: {len(BAD)} broken files, a moved delay and a changed slack are caught")
+    print(f"PASS self-test: {len(BAD)} broken files, a moved delay, a changed slack and an unparsed slack line are caught")
     return 0
 
 
@@ -270,12 +282,18 @@ def main():
         count = sum(1 for _ in commands(text))
         failures += verdict(f"stand-alone {arguments.sdc}", count, "commands", stand_alone_problems(text))
     for expected, found in arguments.same_delays:
-        count, problems = compare_delays(expected, found)
+        try:
+            count, problems = compare_delays(expected, found)
+        except OSError as error:
+            count, problems = 0, [str(error)]
         failures += verdict(f"port delays of {found}", count, "delays", problems)
     for files in arguments.slacks:
         if len(files) < 2:
             parser.error("--slacks needs the reference and at least one session")
-        count, problems = compare_slacks(files[0], files[1:])
+        try:
+            count, problems = compare_slacks(files[0], files[1:])
+        except (OSError, ValueError) as error:
+            count, problems = 0, [str(error)]
         failures += verdict(f"slacks of {' '.join(files[1:])}", count, "slacks", problems)
     return 1 if failures else 0
 
