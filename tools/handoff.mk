@@ -8,9 +8,9 @@ define handoff_database
 	HANDOFF_DEF=$(1) HANDOFF_DB=$(2) $(HANDOFF_ROUTER) flow/handoff/handoff_db.tcl > $(3) 2>&1 || { tail -10 $(3); exit 1; }
 endef
 
-# Stand-alone SDC: $(1) database, $(2) constraints, $(3) SDC, $(4) log
+# Stand-alone SDC: $(1) database, $(2) constraints, $(3) SDC, $(4) log, $(5) corners
 define handoff_sdc
-	HANDOFF_DB=$(1) HANDOFF_MODE_SDC=$(2) HANDOFF_SDC=$(3) $(HANDOFF_ROUTER) flow/handoff/handoff_sdc.tcl > $(4) 2>&1 \
+	HANDOFF_SDC_CORNERS="$(5)" HANDOFF_DB=$(1) HANDOFF_MODE_SDC=$(2) HANDOFF_SDC=$(3) $(HANDOFF_ROUTER) flow/handoff/handoff_sdc.tcl > $(4) 2>&1 \
 	  || { tail -10 $(4); exit 1; }
 endef
 
