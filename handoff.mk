@@ -121,7 +121,7 @@ endef
 # PORT SLACKS BY CORNER
 # Each port's slack with the stand-alone file of a corner against the
 # project's constraints at that corner, from the slack files of the revision's
-# last hand-off (make handoff-corners-A0).
+# last hand-off (make handoff-corners-A0). Any port that moved fails it.
 handoff-corners-%:
 	@test -f $(call handoff_out,$*)/MANIFEST.txt || { echo "handoff-corners: no hand-off folder for $*; run make handoff first"; exit 1; }
 	@for file in $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_out,$*)/$(DESIGN)_$(mode)_$(corner).sdc)); do \
