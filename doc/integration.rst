@@ -41,10 +41,12 @@ one without a change to its floorplan or routing.
        ``estevan_wce_fast.spef``
      - parasitics, for timing the netlist flat
      - extraction of the routed database, in each corner's session
-   * - ``estevan_wce_func.sdc``, ``estevan_wce_shift.sdc``
-     - the block's constraints for the ``func`` and ``shift`` modes
-     - the project's constraints, read on the routed database and written
-       out again
+   * - ``estevan_wce_func_slow.sdc``, ``estevan_wce_func_typical.sdc``,
+       ``estevan_wce_func_fast.sdc``, and the same three for ``shift``
+     - the block's constraints for the ``func`` and ``shift`` modes, one
+       file for each corner
+     - the project's constraints, read on the routed database with that
+       corner alone and written out again
    * - ``MANIFEST.txt``
      - size, SHA-256, commit and run name of every file above
      - written last, once every check has passed
@@ -76,35 +78,53 @@ Constraints
 
 The SDC files stand alone. They source no other file and use no variable or
 helper procedure, and every port delay is a number. The project's constraints
-set port budgets against the mean clock arrival at the block's registers.
-The written files carry this as ``-reference_pin`` on the clock pin of one
-register for each clock, the one nearest the mean at SS, TT and FF together,
-so that a timer with the netlist and SPEF finds the same budgets. The
-``set_driving_cell`` lines name no library, so each file reads at any single
-corner.
+set port budgets against the mean clock arrival at the block's registers, and
+that mean differs from corner to corner. The written files carry it as
+``-reference_pin`` on the clock pin of one register for each clock, the one
+nearest the mean at the file's own corner. Sign-off reads the project's
+constraints with one corner loaded and picks the same pin, so a timer with the
+netlist and SPEF finds the budgets that sign-off used.
 
-Before the manifest is written, each mode's file is read alone into fresh
-sessions with the hand-off netlist and SPEF, once at the three corners
-together and once at each corner by itself. Every port delay, the worst setup
-and hold slack at every port, and the worst register slack of each clock must
-equal what the project's constraints give on the same netlist and SPEF with
-the three corners loaded. In run handoff_r4 that was 5,090 port delays and
-5,097 slack values in each mode of each revision.
+There is therefore one file for each mode and corner, and the files of one
+mode differ only in their reference pins. They serve timing of the hand-off
+netlist with its SPEF, alone or flat in the chip. A timer that loads several
+corners in one session must give each analysis view the file of its own mode
+and corner:
 
-Sign-off reads the project's constraints with one corner loaded, and so
-picks the reference pin for that corner alone. ``make handoff-corners-A0``
-(and ``-B0``) measures what that changes: it reads the project's
-constraints at each corner by itself and compares each port's slack with the
-stand-alone file's at that corner. In run handoff_r4 (``runs/handoff_r4.rst``)
-a port's slack moved by up to 25.7 ps at SS, 8.3 ps at TT and 14.4 ps at FF
-in A0, and by up to 16.6, 14.5 and 5.9 ps in B0, in both directions. Moves
-over 5 ps were on ``scan_out``, ``ing_rd_data`` and a few ingress controls,
-and on ``egr_data`` (A0 at FF, B0 at TT) and ``egr_hdr`` (B0 at TT). The worst port slack of each corner moved by
-at most 3.3 ps (hold at SS, A0: 28.70 ps in sign-off's reading, 25.46 ps with
-the stand-alone file). It was lower with the stand-alone file, the more
-cautious reading, except for setup at FF, where that file reads 0.18 ps (A0)
-and 0.03 ps (B0) higher. Every port slack stays positive at every corner with
-either reading; the least is 11.07 ps (hold at FF, B0).
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - parasitics
+     - ``func`` mode
+     - ``shift`` mode
+   * - SS
+     - ``estevan_wce_slow.spef``
+     - ``estevan_wce_func_slow.sdc``
+     - ``estevan_wce_shift_slow.sdc``
+   * - TT
+     - ``estevan_wce_typical.spef``
+     - ``estevan_wce_func_typical.sdc``
+     - ``estevan_wce_shift_typical.sdc``
+   * - FF
+     - ``estevan_wce_fast.spef``
+     - ``estevan_wce_func_fast.sdc``
+     - ``estevan_wce_shift_fast.sdc``
+
+The ``set_driving_cell`` lines name no library, so each file reads with the
+libraries of its corner alone. A single file for all corners would have to
+keep one pin for the three. Up to release 1.0.1 the hand-off did so, with the
+pin nearest the mean at SS, TT and FF together, and in run handoff_r4 a port's
+slack then moved by up to 25.7 ps against sign-off's per-corner reading.
+
+Before the manifest is written, each file is read alone into a fresh session
+with the hand-off netlist and SPEF and the libraries of its corner. Every port
+delay with its reference pin, the worst setup and hold slack at every port
+and the worst register slack of each clock must equal, within 0.001 ps, what
+the project's constraints give on the same netlist and SPEF with that corner
+alone. ``make handoff-corners-A0`` (and ``-B0``) prints the port slacks of
+these readings as a table by mode, corner and check, with the number of ports
+that moved and the largest differences, and fails if any port moved.
 
 Building a revision
 ~~~~~~~~~~~~~~~~~~~
@@ -126,7 +146,7 @@ Building a revision
        checkout it builds the A0 layout and the B0 ECO first
 
 ``HANDOFF_A0_BASE`` and ``HANDOFF_B0_BASE`` point a revision at another
-layout folder. A revision takes about six minutes on two threads.
+layout folder. A revision takes about two and a half minutes on two threads.
 
 The chip chooses a revision by taking its whole folder. Because the size,
 pins and obstructions of B0's abstract must equal A0's (``make handoff``

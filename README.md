@@ -92,8 +92,12 @@ bench, two report and seed targets, and documents.
 - `make ci` passed from a fresh clone with an empty HOME (commit bd40d7f,
   394 s: `ci: 7 passed, 0 failed`).
 - `make handoff` from a clean clone (commit 12d07e2) wrote both hand-off
-  folders in 25 minutes. The steps that write them and the layouts have not
-  changed since, and it was not run again at 1.0.1.
+  folders in 25 minutes, and it was not run again at 1.0.1. Its SDC kept one
+  reference pin for the three corners, where sign-off picks one per corner,
+  so single port slacks moved by up to 25.7 ps (run `handoff_r4`). Since
+  1.0.1 the hand-off writes one stand-alone SDC for each mode and corner,
+  and every port slack must equal sign-off's reading at that corner
+  (integration notes, Constraints).
 - Release 1.0's own runs stay as recorded: `layout_full_r9` and `b0_full_r2`
   (the figures above), and the clean-clone runs `release_r2` and
   `release_r3` (`runs/release_r2.rst`).
@@ -120,11 +124,6 @@ Still open or weak:
   timer, which the report uses, times all 3,601 scan endpoints, the worst at
   +12.4 ps at FF on routed wires (run `area_r1`). How sign-off's own timer
   treats them was not examined.
-- The hand-off SDC picks one reference pin for the three corners, where
-  sign-off picks one per corner. Measured in run `handoff_r4`
-  (`runs/handoff_r4.rst`): single port slacks move by up to 25.7 ps, the
-  worst port slack of a corner by up to 3.3 ps, and every port slack stays
-  positive with either reading (integration notes, Constraints).
 - The equivalence checker gives no answer on the ECO's routed netlist
   against the B0 RTL in one step. `make b0-eco-equiv` proves it in two,
   through the B0 synthesis netlist, and sees a netlist with one gate changed
@@ -165,7 +164,7 @@ floorplan and scan check, and ends with a line `ci: N passed, N failed`.
 |---|---|
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `gds` | the layout stages; each is redone only when the content of its inputs changes |
 | `make views` | the A0 timing views of the routed block |
-| `make handoff HANDOFF_RUN=NAME` | hand-off folders of A0 and B0: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, a stand-alone SDC per mode, and a manifest |
+| `make handoff HANDOFF_RUN=NAME` | hand-off folders of A0 and B0: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, a stand-alone SDC per mode and corner, and a manifest |
 | `make signoff` | every stage to GDS, the whole sign-off of A0 and its own checks, then the B0 ECO, its whole sign-off and its own checks, both with the release bars (`SIGNOFF_FLAGS=` for a plain run); `make signoff-a0` and `signoff-b0` run one revision |
 | `make b0-src`, `b0-synth`, `b0-eco` | the B0 RTL (the A0 RTL with `eco/b0/rtl.patch`), its synthesis, and the ECO on the routed A0 layout |
 | `make b0-bench`, `b0-traces`, `b0-eco-checks` | the B0 testbench runs, the A0 port traces held on B0 cycle for cycle, and scan shift and X check on B0 |
@@ -178,7 +177,7 @@ floorplan and scan check, and ends with a line `ci: N passed, N failed`.
 | `make mutant-proofs` | proofs that the two mutant survivors equal the RTL, and that a bad mutant is caught (outside CI, about 26 minutes) |
 | `make routed-equiv`, `make b0-eco-equiv` | equivalence of A0's routed netlist with the A0 RTL, and of the ECO's with the B0 RTL through the B0 synthesis, each also on a copy with one gate changed that must fail (outside CI, about 3 and 5 minutes) |
 | `make b0-mutant-proofs` | the same on B0's copy of the drain (outside CI, about 40 minutes) |
-| `make handoff-corners-A0`, `-B0` | after `make handoff`: each port's slack with the stand-alone SDC against the project's constraints read one corner at a time |
+| `make handoff-corners-A0`, `-B0` | after `make handoff`: each port's slack with the stand-alone SDC of each corner against the project's constraints read at that corner; fails if any port moved |
 
 Needed on the machine: the `signoff` command, which is the project's
 sign-off (only `SIGNOFF PASS` signs the block off), OpenROAD-flow-scripts
