@@ -24,6 +24,10 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # DFFHQx4 has no scan twin, and the platform's list would replace ours.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The HB delay cells are lifted from that list for hold repair alone. HB4xp67
+# gives about 43 ps at FF for 0.10 um2, where BUFx2 gives 15 ps for 0.07 um2.
+# Port buffers, repair and the clock tree keep the platform's choice.
+export HOLD_CELLS = HB*xp67_ASAP7*
 
 # FLOORPLAN
 # The 24-entry synthesis (7,673 um2 of cells) and 4,448 um2 of SRAMs fill a
@@ -55,6 +59,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = flow/scan_stitch.tcl
 export OR_SEED                = 1
 
+# WIRE VALUES
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
+
 # CLOCK TREE AND REPAIR
 export PRE_CTS_TCL            = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -62,14 +69,16 @@ export POST_CTS_TCL           = flow/post_cts.tcl
 # The tree builder trades skew for slack unless bounded, and the port
 # registers must stay within 30 ps of the mean arrival.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
-# A flat run at the top reads hold 4 to 6 ps worse than the block alone, and
-# routing and sign-off's extraction take a few ps more from the repaired
-# figure, so repair keeps 16 ps.
-export HOLD_SLACK_MARGIN      = 16
+# Hold is repaired after the tree on the placement estimate, which with clock
+# wires on M5 reads within 5 ps of the extraction at 19 endpoints in 20, and
+# again on the extracted wires after routing. Both aim at the routed margin
+# below. Global routing's repair keeps no hold margin, because it runs with the
+# delay cells barred.
+export PLACED_HOLD_MARGIN     = 10
 
 # ROUTING
 # Sign-off read hold up to 3.3 ps below our extraction, so the routed repair
-# keeps 10 ps to leave at least 6 ps for the top.
+# keeps 10 ps to leave at least 6 ps for the top's flat reading.
 export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
 export POST_DETAIL_ROUTE_TCL = flow/route_hold.tcl
 export ROUTED_HOLD_MARGIN    = 10

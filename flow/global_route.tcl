@@ -6,3 +6,8 @@
 set_global_routing_layer_adjustment M2-M7 0.05
 set_global_routing_layer_adjustment M2 0.0
 set_global_routing_layer_adjustment M6 0.0
+
+# HOLD
+# Hold repair here could only use buffers, and is left to the repairs after
+# the tree and after routing.
+set ::env(HOLD_SLACK_MARGIN) -1000

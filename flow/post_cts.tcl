@@ -88,5 +88,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(PLACED_HOLD_MARGIN) -setup_margin 0 -verbose
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement

@@ -1,8 +1,3 @@
-# CLOCK WIRES
-# The platform's clock wire value (51 ohm/um) is an M2 figure. The tree is
-# routed from M4 up, and M5's 19 ohm/um gives the tree builder a fair estimate.
-set_wire_rc -clock -layer M5
-
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs an early tree of their own, so their
 # clock pins leave the clock nets here and join the register tree afterwards.

@@ -37,8 +37,10 @@ if {$before < $::env(ROUTED_HOLD_MARGIN)} {
     global_route -start_incremental
     # Without -hold_missed_only the repair also pads ends that already meet
     # the margin, which took 1,491 buffers for one missing end.
+    unset_dont_use $::env(HOLD_CELLS)
     repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin 0 \
         -hold_missed_only -skip_cell_moves -skip_size_down -verbose
+    set_dont_use $::env(HOLD_CELLS)
 
     # New and resized cells only
     set new_cells {}
