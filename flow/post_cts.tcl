@@ -88,6 +88,8 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
 repair_timing_helper -setup
 
 unset_dont_use $::env(HOLD_CELLS)
