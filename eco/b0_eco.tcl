@@ -356,7 +356,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 20
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 20
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(PLACED_HOLD_MARGIN) -max_passes 20
+set_dont_use $::env(HOLD_CELLS)
 release_held
 
 lassign [repair_changes] added resized

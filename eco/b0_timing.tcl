@@ -53,8 +53,8 @@ proc failing_paths {delay margin} {
 }
 
 lassign [failing_paths max $::env(ECO_SETUP_MARGIN)] setup_paths setup_cells setup_nets
-lassign [failing_paths min 0] hold_paths hold_cells hold_nets
-note "timing round: $setup_paths setup paths under $::env(ECO_SETUP_MARGIN) ps and $hold_paths failing hold paths run through new logic"
+lassign [failing_paths min $::env(ROUTED_HOLD_MARGIN)] hold_paths hold_cells hold_nets
+note "timing round: $setup_paths setup paths under $::env(ECO_SETUP_MARGIN) ps and $hold_paths hold paths under $::env(ROUTED_HOLD_MARGIN) ps run through new logic"
 if {!$setup_paths && !$hold_paths} {
     close $summary
     exit
@@ -80,7 +80,9 @@ dict for {name value} $new_cells {
 hold_others $free_cells $free_nets
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes 20 -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 20
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -max_passes 20
+set_dont_use $::env(HOLD_CELLS)
 release_held
 
 lassign [repair_changes] added resized
