@@ -44,20 +44,12 @@ proc fed_by {flop previous} {
     return 0
 }
 
-# Kept nets refuse new pins, so their dont_touch is lifted around the change
+source [file join [file dirname [info script]] scan_procs.tcl]
+
 proc scan_connect {iterm net} {
     set old [$iterm getNet]
     if {$old eq $net} return
-    set kept {}
-    foreach touched [list $old $net] {
-        if {$touched ne "NULL" && [$touched isDoNotTouch]} {
-            lappend kept $touched
-            $touched setDoNotTouch 0
-        }
-    }
-    $iterm disconnect
-    $iterm connect $net
-    foreach touched $kept { $touched setDoNotTouch 1 }
+    reconnect $iterm $net
     scan_drop_dead $old
 }
 

@@ -106,19 +106,7 @@ proc single_follower {inst} {
     return NULL
 }
 
-# Kept nets refuse new pins, so their dont_touch is lifted around the change.
-proc reconnect {iterm net} {
-    set kept {}
-    foreach touched [list [$iterm getNet] $net] {
-        if {$touched ne "NULL" && [$touched isDoNotTouch]} {
-            lappend kept $touched
-            $touched setDoNotTouch 0
-        }
-    }
-    $iterm disconnect
-    $iterm connect $net
-    foreach touched $kept { $touched setDoNotTouch 1 }
-}
+source [file join [file dirname [info script]] scan_procs.tcl]
 
 proc remove_dead_drivers {net} {
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
