@@ -3,34 +3,34 @@ estevan_wce,bench_cycles,7651
 estevan_wce,bench_ingress_accept_pct,100
 estevan_wce,bench_workload_end_ns,6721
 estevan_wce,bench_workload_start_ns,3944
-estevan_wce,cell_area_um2,10535
+estevan_wce,cell_area_um2,9793.28
 estevan_wce,core_area_um2,23312.1
 estevan_wce,die_area_um2,24920.7
 estevan_wce,excepted_endpoints,124
 estevan_wce,exceptions,8
-estevan_wce,hold_slack_ns,0.010277
+estevan_wce,hold_slack_ns,0.00711
 estevan_wce,max_delays_ns,1
 estevan_wce,period_ns,1.111
-estevan_wce,power_mw,156.228
-estevan_wce,setup_slack_ns,0.036033
+estevan_wce,power_mw,153.54
+estevan_wce,setup_slack_ns,0.03297
 estevan_wce,synth_cells,46764
 estevan_wce,timed_endpoints,67070
-estevan_wce,wire_length_um,633876
+estevan_wce,wire_length_um,632097
 estevan_wce_b0,bench_cycles,7651
 estevan_wce_b0,bench_ingress_accept_pct,100
 estevan_wce_b0,bench_workload_end_ns,6721
 estevan_wce_b0,bench_workload_start_ns,3944
-estevan_wce_b0,cell_area_um2,10545.2
+estevan_wce_b0,cell_area_um2,9803.52
 estevan_wce_b0,core_area_um2,23312.1
 estevan_wce_b0,die_area_um2,24920.7
 estevan_wce_b0,eco_cells_added_and_moved,100
 estevan_wce_b0,excepted_endpoints,124
 estevan_wce_b0,exceptions,8
-estevan_wce_b0,hold_slack_ns,0.011676
+estevan_wce_b0,hold_slack_ns,0.007077
 estevan_wce_b0,max_delays_ns,1
 estevan_wce_b0,period_ns,1.111
-estevan_wce_b0,power_mw,156.251
-estevan_wce_b0,setup_slack_ns,0.036033
+estevan_wce_b0,power_mw,153.56
+estevan_wce_b0,setup_slack_ns,0.023552
 estevan_wce_b0,synth_cells,47019
 estevan_wce_b0,timed_endpoints,67078
-estevan_wce_b0,wire_length_um,636376
+estevan_wce_b0,wire_length_um,634482
