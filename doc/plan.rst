@@ -10,8 +10,8 @@ against posted credits. A 576-bit receive DMA bus crosses the block through
 two flop stages on ``clk_pcie``. The chip has two copies, one per host port.
 
 The block is hardened flat on ASAP7 with 19 SRAMs (``fakeregfile_64x64``).
-It was planned at about 49,000 placed cells and measures 65,980 (run
-layout_r8, see Measured size). The ports, registers and outcomes are in the
+It was planned at about 49,000 placed cells and measures 57,037 (run
+area_r2, see Measured size). The ports, registers and outcomes are in the
 interface specification (Estevan-WCE interface specification). This plan is
 the specification of the structure, clocking and floorplan behind them.
 
@@ -103,40 +103,54 @@ moves with it.
 Measured size
 ~~~~~~~~~~~~~
 
-The routed block of run layout_r8 holds 65,980 cells without fill and taps.
-Synthesis gives 46,764, placement brings them to 53,888 with the port
-buffers, the ``scan_en`` tree and repair, and the clock trees and hold repair
-add the rest. Hold repair keeps 16 ps at the fast corner for the top level's
-flat timing (Clock tree and scan), which costs most of the hold buffers.
+The routed block of run area_r2 holds 57,037 cells without fill and taps,
+against 65,980 at release 1.0.1 (run layout_r8). Synthesis gives 46,764
+cells. Placement adds the port buffers, the ``scan_en`` tree and repair, and
+the clock trees and hold repair add the rest. Hold is repaired with the kit's
+HB delay cells to 10 ps at the fast corner (Clock tree and scan).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20
+   :widths: 60 20 20
 
-   * - class (run layout_r8)
-     - cells
+   * - class
+     - layout_r8
+     - area_r2
    * - registers (SDFH scan flops)
+     - 15,142
      - 15,142
    * - inverters on register outputs (SDFH has only QN)
      - 7,144
+     - 7,840
    * - hold buffers on scan paths
      - 3,719
+     - 74
    * - hold buffers on functional paths
      - 7,293
+     - 2,170
    * - clock tree buffers and inverters (38 of them for SRAM clock pins)
+     - 793
      - 793
    * - clock gates
      - 66
+     - 66
    * - ``scan_en`` tree buffers and inverters
      - 867
-   * - port buffers
-     - 2,447
+     - 792
    * - SRAMs
      - 19
-   * - other logic and repair
-     - 28,490
+     - 19
+   * - port buffers, other logic and repair
+     - 30,937
+     - 30,141
    * - total
      - 65,980
+     - 57,037
+
+The register output inverters remain. Sign-off's equivalence checks pair
+registers by their stored value, so no register may store the complement of
+its source to absorb one, and synthesis keeps the source polarity under the
+register policy that those checks need.
 
 Clocks and resets
 -----------------
@@ -368,8 +382,8 @@ east.
 - ``line_table`` was planned next to the ingress address pins in the
   north-west, away from the ``rxd_`` band. The placer puts its entries
   between the line-buffer and FIFO columns and east of them, with the write
-  pipeline in the north-west (run layout_r8, the README's picture); the loop
-  still closes with 71.7 ps at SS.
+  pipeline in the north-west (run area_r2, the README's picture); the loop
+  still closes with 65.5 ps at SS.
 - Ingress pins and ``rxd_in`` are on the west edge, egress, credits and
   ``rxd_out`` on the east edge, in two bands: the ingress or egress band to
   the north, ``rxd_`` to the south, on M4 and M6. Clocks, resets and scan are
@@ -397,21 +411,29 @@ limit. Clock gates (``clock_gate``, the ICG) serve the D and L data
 registers and the slot attribute array.
 
 Scan is mux-D with SDFH flops, swapped after the floorplan and stitched by
-location after the first global placement. SDFH has only QN, so chains
-invert. Chains never mix clocks, no chain ends on a synchronizer's first
-stage, and ``scan_en`` has its own buffer tree and drives the clock gates'
-test enable.
+location after the first global placement. Once the clock tree is built,
+each clock's flops are stitched again leaf by leaf, along a snake over the
+leaves' centres, so that a scan input is driven from a flop on its own clock
+leaf and shift paths need no hold padding. Only the step from one leaf to the
+next crosses a skew. SDFH has only QN, so chains invert. There are 26 chains
+on ``clk_core`` and 6 on ``clk_pcie`` of at most 500 flops each. Chains never
+mix clocks, synchronizers stay whole and in order, no chain ends on a
+synchronizer's first stage, and ``scan_en`` has its own buffer tree and
+drives the clock gates' test enable.
 
 Hold margin. A flat timing run at the top reads hold inside a block 4 to
 6 ps worse than the block alone, so the block keeps at least 6 ps at FF on
-every path, scan paths included. Repair after the clock tree and at global
-route aims at 16 ps on estimated wires. Routing took up to 13 ps of that
-from a few port paths (run layout_r6), so after detailed routing the wires
-are extracted and every endpoint under 10 ps is repaired again. Sign-off
-reads hold up to 3.3 ps below our extraction, which leaves at least 6 ps.
-In sign-off of run layout_r8 the worst hold at FF is +10.3 ps on a
-functional path (``ing_valid`` into ``i0_valid``) and +11.7 ps on a scan
-path (``scan_in[22]`` into an SI pin).
+every path, scan paths included. Sign-off reads hold up to 3.3 ps below our
+extraction, so after detailed routing the wires are extracted and every
+endpoint under 10 ps is repaired. The repair after the clock tree aims at the
+same 10 ps on wires estimated from the placement. Its estimate takes the
+clock wires on M5, where the tree is routed, and then reads within 5 ps of
+the extraction at 19 endpoints in 20 (run area_r2). Global routing's repair
+keeps no hold margin. Both hold repairs use the kit's HB delay cells, which
+give about three times a buffer's delay for each cell. Port buffers, other
+repair and the clock tree keep the platform's cell list. In sign-off of run
+record_r1 the worst hold at FF is +7.1 ps, at an egress header SRAM's
+address on ``clk_pcie``, and +8.1 ps on a scan input.
 
 B0 provisions
 -------------

@@ -103,6 +103,24 @@ the detailed placer after repair at global route.
      - 0
      - 65.0%
      - b0_r1_part (all but mutants and the audit): passes; b0_r1_record: figures recorded; b0_full_r1: 25 checks pass, the audit timed out (patience missing); b0_full_r2: SIGNOFF PASS, recorded; release_r3 (release, clean clone): SIGNOFF PASS; release_r5 (release 1.0.1, clean clone): SIGNOFF PASS
+   * - ``area_r2``
+     - views (A0), HB delay cells for hold, scan restitched by clock leaf
+     - +19.4
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 61.8%
+     - record_r1 (clean clone, no release bars): SIGNOFF PASS, recorded
+   * - ``b0_eco`` on ``area_r2``
+     - ECO of B0 on area_r2, GDS
+     - +9.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 61.8%
+     - record_r1 (clean clone, no release bars): SIGNOFF PASS, recorded
 
 Stage times and memory
 ----------------------
@@ -173,6 +191,12 @@ Counted by ``make layout-reports`` on the final layout.
      - 7,144
      - 793
      - 867
+   * - ``area_r2``
+     - 74
+     - 2,170
+     - 7,840
+     - 793
+     - 792
 
 Other records
 -------------
@@ -199,6 +223,11 @@ Other records
   slack with the stand-alone SDC against sign-off's reading, per corner.
 - ``area_r1.rst``: the hold buffers and register output inverters of A0 by
   what they serve, and the hold slack at FF without the buffers.
+- ``area_r2.rst``: the layout that recovers most of the hold padding, class
+  by class, the steps that made it and the attempts that did not stand, with
+  ``area_r2_routed.png`` and ``area_r2_congestion.png``.
+- ``record_r1.rst``: the whole sign-off of area_r2's A0 and its B0 ECO from
+  a clean clone, which wrote ``signoff.csv``.
 - ``reset_seeds.rst``: the PCIe-domain reset rule of the testbench's model,
   both reset tests at more seeds on A0 and B0 (reset_seeds_r1 and r2), and
   the planted reset fault (faults_r2, b0_faults).
