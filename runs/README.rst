@@ -226,6 +226,8 @@ Other records
 - ``area_r2.rst``: the layout that recovers most of the hold padding, class
   by class, the steps that made it and the attempts that did not stand, with
   ``area_r2_routed.png`` and ``area_r2_congestion.png``.
+- ``handoff_r6.rst``: the hand-off folders with one stand-alone SDC for each
+  mode and corner, and each port's slack against sign-off's reading.
 - ``record_r1.rst``: the whole sign-off of area_r2's A0 and its B0 ECO from
   a clean clone, which wrote ``signoff.csv``.
 - ``reset_seeds.rst``: the PCIe-domain reset rule of the testbench's model,
