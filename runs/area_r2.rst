@@ -272,6 +272,21 @@ Sign-off read the worst hold 3.3 ps below our extraction (an egress header
 SRAM address, +10.4 ps in ``make layout-reports``), which the routed margin
 of 10 ps allows for.
 
+Equivalence and traces
+----------------------
+
+On this layout, in a build folder of its own with the same A0 and B0
+``final.def`` as run record_r1:
+
+- ``make routed-equiv`` (run routed_equiv_r2, 1 min 31 s on four threads):
+  the routed A0 netlist against the A0 RTL ``EQUIVALENT (exit 0)``, and the
+  copy with one gate changed ``NOT-EQUIVALENT (exit 1)``;
+- ``make b0-eco-equiv`` (run b0_eco_equiv_r4, 2 min 3 s): the ECO's routed
+  netlist against the B0 synthesis and that against the B0 RTL, both
+  ``EQUIVALENT (exit 0)``, and the changed copy ``NOT-EQUIVALENT (exit 1)``;
+- ``make b0-traces`` (run b0_traces_r2, 21 s): ``b0-traces: 0 of 12 runs
+  differ``.
+
 Not run or not examined
 -----------------------
 
