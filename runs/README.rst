@@ -111,7 +111,7 @@ the detailed placer after repair at global route.
      - 0
      - 0
      - 61.8%
-     - record_r1 (clean clone, no release bars): SIGNOFF PASS, recorded
+     - record_r1 (clean clone, no release bars): SIGNOFF PASS, recorded; release_r6 (release 1.1, clean clone): SIGNOFF PASS
    * - ``b0_eco`` on ``area_r2``
      - ECO of B0 on area_r2, GDS
      - +9.4
@@ -120,7 +120,7 @@ the detailed placer after repair at global route.
      - 0
      - 0
      - 61.8%
-     - record_r1 (clean clone, no release bars): SIGNOFF PASS, recorded
+     - record_r1 (clean clone, no release bars): SIGNOFF PASS, recorded; release_r6 (release 1.1, clean clone): SIGNOFF PASS
 
 Stage times and memory
 ----------------------
@@ -228,6 +228,8 @@ Other records
   ``area_r2_routed.png`` and ``area_r2_congestion.png``.
 - ``handoff_r6.rst``: the hand-off folders with one stand-alone SDC for each
   mode and corner, and each port's slack against sign-off's reading.
+- ``release_r6.rst``: ``make signoff`` of release 1.1 from a clean clone,
+  both revisions in one call, with the release bars.
 - ``record_r1.rst``: the whole sign-off of area_r2's A0 and its B0 ECO from
   a clean clone, which wrote ``signoff.csv``.
 - ``reset_seeds.rst``: the PCIe-domain reset rule of the testbench's model,

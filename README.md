@@ -26,7 +26,8 @@ A0 is the layout of run `area_r2` and B0 the ECO made on it, both built
 from commit 4d95ec0 (the ECO's hold margins set in a431285, which left its
 layout unchanged). Sign-off figures come from run `record_r1`, one whole
 sign-off of both revisions from a clean clone, which also wrote
-`runs/signoff.csv`. Figures marked (flow) come from our own reports on the
+`runs/signoff.csv`; the release run `release_r6` found every one of them
+equal. Figures marked (flow) come from our own reports on the
 extracted wires, the scan shift and floorplan figures from the make targets
 named, and the cell counts from `make area-report` and `make layout-reports`.
 Release 1.0.1's figures are in `RELEASE.rst`, and `runs/README.rst` holds the
@@ -55,10 +56,16 @@ table of runs.
 
 ## Status
 
-Release 1.0.1 (`RELEASE.rst`, commit 4a761d7) is the last released state.
-Since then the layout was redone to recover the area and power of hold
-padding, with the same RTL, testbench, outline, pins and limits (run
-`area_r2`, `runs/area_r2.rst`):
+Release 1.1 (`RELEASE.rst`) is signed off from commit 663839e in run
+`release_r6` (`runs/release_r6.rst`): one `make signoff` from a clean clone
+with an empty build folder and an empty HOME, both revisions in one call,
+with the release bars, in 1 h 50 min 54 s. A0 ended `SIGNOFF PASS
+estevan_wce: 30 passed; not applicable: frozen, antenna, rebuilt, levels`
+and B0 `SIGNOFF PASS estevan_wce_b0: 31 passed; not applicable: antenna,
+rebuilt, levels`, every recorded figure equal to run `record_r1`'s. Since
+release 1.0.1 (commit 4a761d7) the layout was redone to recover the area and
+power of hold padding, with the same RTL, testbench, outline, pins and limits
+(run `area_r2`, `runs/area_r2.rst`):
 
 - Hold is repaired with the kit's HB delay cells, after the clock tree on
   wires estimated with the clock nets on M5 and again on the extracted wires
@@ -83,6 +90,8 @@ padding, with the same RTL, testbench, outline, pins and limits (run
   `SIGNOFF PASS estevan_wce: 29 passed; not applicable: frozen, antenna,
   rebuilt, levels, record` and `SIGNOFF PASS estevan_wce_b0: 30 passed;
   not applicable: antenna, rebuilt, levels, record`.
+- `make ci` passed from a fresh clone with an empty HOME (commit 0955c7b,
+  452 s: `ci: 7 passed, 0 failed`).
 
 Still open or weak:
 
