@@ -14,7 +14,7 @@ check is not applicable. A first call with both stopped at that message
 after the views were built.
 
 The A0 ``final.def`` equals that of run area_r2 byte for byte. The ECO
-scripts of commit a431285 aim the ECO's hold repairs at the layout's margins
+scripts of commit 9d3c0e2 aim the ECO's hold repairs at the layout's margins
 instead of the fallback of 0; made with them on the same A0, the B0
 ``final.def`` and ``final.v`` equal this run's byte for byte, so its B0
 figures hold for that commit too.

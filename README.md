@@ -23,7 +23,7 @@ layout and the congestion map are in `runs/`.
 ## Targets and results
 
 A0 is the layout of run `area_r2` and B0 the ECO made on it, both built
-from commit 4d95ec0 (the ECO's hold margins set in a431285, which left its
+from commit 4d95ec0 (the ECO's hold margins set in 9d3c0e2, which left its
 layout unchanged). Sign-off figures come from run `record_r1`, one whole
 sign-off of both revisions from a clean clone, which also wrote
 `runs/signoff.csv`; the release run `release_r6` found every one of them
