@@ -184,7 +184,9 @@ Revisions A0 and B0
 Both revisions ship. B0 is A0 with pair mode (interface specification, Pair
 mode), made as an ECO on the routed A0 layout, so the outline, pins, pin
 order, abstract and clock tree are the same and the chip takes either
-revision's folder without a change to its floorplan or routing.
+revision's folder without a change to its floorplan or routing. The figures
+below are those of release 1.1 (sign-off run release_r6, cell counts and
+loop slack from our reports on the same layouts, run area_r2).
 
 .. list-table::
    :header-rows: 1
@@ -204,17 +206,17 @@ revision's folder without a change to its floorplan or routing.
      - the same port traces as A0, cycle for cycle, in all twelve testbench
        runs; a mode write while a slot is in use sets ``CTRL_REFUSED``
    * - cells without fill and taps
-     - 65,980
-     - 66,080 (100 added, none moved)
+     - 57,037
+     - 57,137 (100 added, none moved)
    * - setup at SS, hold at FF (sign-off)
-     - +36.0 ps, +10.3 ps
-     - +36.0 ps, +11.7 ps
+     - +33.0 ps, +7.1 ps
+     - +23.6 ps, +7.1 ps
    * - loop slack at SS (our report)
-     - 71.7 ps
-     - 70.5 ps
+     - 65.5 ps
+     - 64.9 ps
    * - power on the workload, TT
-     - 156.2 mW
-     - 156.3 mW
+     - 153.5 mW
+     - 153.6 mW
 
 Software that never writes ``CTRL``, or writes it with any of bits 15:1 set,
 sees A0's behaviour on either revision. To choose a revision, the chip takes
