@@ -431,7 +431,12 @@ clock wires on M5, where the tree is routed, and then reads within 5 ps of
 the extraction at 19 endpoints in 20 (run area_r2). Global routing's repair
 keeps no hold margin. Both hold repairs use the kit's HB delay cells, which
 give about three times a buffer's delay for each cell. Port buffers, other
-repair and the clock tree keep the platform's cell list. In sign-off of run
+repair and the clock tree keep the platform's cell list, which bars them.
+With the HB cells free in every step, port buffering took them for most
+inputs and outputs and the tree builder for three clock leaves, and the
+``clk_core`` port registers then lay 35 ps from the mean (limit 30). The
+platform's other ``xp`` cells are weak gates, not delay cells, and stay
+barred as synthesis and repair have always had them. In sign-off of run
 record_r1 the worst hold at FF is +7.1 ps, at an egress header SRAM's
 address on ``clk_pcie``, and +8.1 ps on a scan input.
 
