@@ -91,7 +91,8 @@ power of hold padding, with the same RTL, testbench, outline, pins and limits
   rebuilt, levels, record` and `SIGNOFF PASS estevan_wce_b0: 30 passed;
   not applicable: antenna, rebuilt, levels, record`.
 - `make ci` passed from a fresh clone with an empty HOME (commit 0955c7b,
-  452 s: `ci: 7 passed, 0 failed`).
+  452 s, and commit 6149272, the last before this note, 540 s: each
+  `ci: 7 passed, 0 failed`).
 
 Still open or weak:
 
