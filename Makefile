@@ -1,14 +1,36 @@
 DESIGN    := estevan_wce
-BUILD_DIR := build/$(DESIGN)
 SHELL     := /bin/bash
-export BUILD_DIR
+
+# SPEED GRADES
+# The 900 MHz part is built by default. GRADE=1ghz builds the 1 GHz grade,
+# clk_core at 1.0 ns, from the same RTL with its own constraints, design
+# description, build folders, sign-off configurations and flow settings.
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_SUFFIX   :=
+SDC_DIR        := constraints
+CORE_PERIOD_NS := 1.111
+GRADE_DESIGN   := design.json
+else ifeq ($(GRADE),1ghz)
+GRADE_SUFFIX   := _1ghz
+SDC_DIR        := constraints/1ghz
+CORE_PERIOD_NS := 1.0
+GRADE_DESIGN    = $(GRADE_BUILD)/design.json
+else
+$(error GRADE must be empty for the 900 MHz part or 1ghz)
+endif
+CONFIG_NAME := $(DESIGN)$(GRADE_SUFFIX)
+GRADE_BUILD := build/$(CONFIG_NAME)
+B0_BUILD    := build/b0$(GRADE_SUFFIX)
+BUILD_DIR   := $(GRADE_BUILD)
+export GRADE SDC_DIR BUILD_DIR
 
 # SOURCES
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_LEF     := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-FLOW_FILES  := $(sort $(wildcard flow/*.tcl)) flow/config.mk
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
+FLOW_FILES  := $(sort $(wildcard flow/*.tcl)) flow/config.mk $(wildcard flow/grade_$(GRADE).mk tools/grade_$(GRADE).mk)
 
 .DEFAULT_GOAL := views
 
@@ -43,7 +65,7 @@ GDS_STAMP       := $(BUILD_DIR)/stamps/gds.$(GDS_HASH)
 VIEWS_STAMP     := $(BUILD_DIR)/stamps/views.$(VIEWS_HASH)
 
 .PHONY: synth floorplan place equiv early check-floorplan ci-flow ci-signoff ci bench model clean
-.PHONY: cts route final gds views signoff signoff-a0 signoff-b0
+.PHONY: cts route final gds views signoff signoff-a0 signoff-b0 signoff-1ghz grade-design
 
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
@@ -126,8 +148,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-a0
 	$(MAKE) --no-print-directory signoff-b0
 
-signoff-a0: views
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+signoff-a0: views grade-design
+	signoff run signoff/$(CONFIG_NAME).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory scan-sim NETLIST=$(BUILD_DIR)/final.v
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory check-floorplan
@@ -135,11 +157,25 @@ signoff-a0: views
 signoff-b0: views
 	$(MAKE) --no-print-directory b0-eco
 	$(MAKE) --no-print-directory b0-bench-src
-	signoff run signoff/$(DESIGN)_b0.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(DESIGN)_b0$(GRADE_SUFFIX).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory b0-eco-checks
 
-early: place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD_DIR)/placed.def
+# Both halves of the 1 GHz grade, after or instead of the 900 MHz part's.
+signoff-1ghz:
+	$(MAKE) --no-print-directory signoff GRADE=1ghz
+
+early: place grade-design
+	signoff run signoff/$(CONFIG_NAME).toml --early $(BUILD_DIR)/placed.def
+
+# DESIGN DESCRIPTION OF THE GRADE
+# The 1 GHz grade's is design.json with clk_core at the grade's period and the
+# grade's functional constraints, written into its build folder.
+grade-design:
+ifneq ($(GRADE),)
+	@mkdir -p $(GRADE_BUILD)
+	python3 scripts/grade_design.py --design design.json --period-ns $(CORE_PERIOD_NS) --sdc $(SDC_DIR)/func.sdc \
+	  --out $(GRADE_DESIGN)
+endif
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --self-test
@@ -149,12 +185,16 @@ check-floorplan: place
 ci-flow: place equiv early check-floorplan
 
 # SIGN-OFF CHECKS ON THE SOURCES
-ci-signoff:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+ci-signoff: grade-design
+	signoff run signoff/$(CONFIG_NAME).toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci$(GRADE_SUFFIX)
 
 # CONTINUOUS INTEGRATION
 # Each step is run even when an earlier one failed, and the last line counts them.
-CI_STEPS := ci-signoff place equiv early check-floorplan scan-sim xcheck
+CI_STEPS := ci-signoff ci-signoff-1ghz place equiv early check-floorplan scan-sim xcheck
+
+.PHONY: ci-signoff-1ghz
+ci-signoff-1ghz:
+	$(MAKE) --no-print-directory ci-signoff GRADE=1ghz
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -5,15 +5,19 @@ SCAN_WORK ?= $(BUILD_DIR)/scan
 XCHECK_WORK ?= $(BUILD_DIR)/xcheck
 CASES_WORK ?= $(BUILD_DIR)/check_cases
 
+# A speed grade's own checks run at its core period, both the scan shift and
+# the X check.
+GRADE_PERIOD = $(if $(GRADE),--period-ns $(CORE_PERIOD_NS))
+
 include tools/checks_tools.mk
 
 .PHONY: scan-sim xcheck check-cases mutant-proofs
 
 scan-sim:
-	python3 scripts/scan_shift.py --netlist $(NETLIST) --work $(SCAN_WORK)
+	python3 scripts/scan_shift.py --netlist $(NETLIST) --work $(SCAN_WORK) $(GRADE_PERIOD)
 
 xcheck:
-	scripts/xcheck.sh --work $(XCHECK_WORK)
+	scripts/xcheck.sh --work $(XCHECK_WORK) $(GRADE_PERIOD)
 
 # Every check must fail on each of its bad inputs.
 check-cases:
@@ -55,7 +59,7 @@ endef
 
 # A0's routed netlist against the A0 RTL, outside CI (sign-off's equiv
 # compares it with the synthesis netlist). About 3 minutes.
-ROUTED_EQUIV_DIR ?= build/routed_equiv
+ROUTED_EQUIV_DIR ?= build/routed_equiv$(GRADE_SUFFIX)
 routed-equiv:
 	@test -f $(BUILD_DIR)/final.v || { echo "routed-equiv: no routed netlist $(BUILD_DIR)/final.v; run make final"; exit 1; }
 	$(call equiv_step,$(ROUTED_EQUIV_DIR)/routed,$(BUILD_DIR)/final.v,$(RTL_FILES),$(BUILD_DIR)/synth/stages)
@@ -79,7 +83,7 @@ reset-seeds:
 	printf '%s\n' $(RTL_FILES) $(wildcard rtl/macros/*.sv) $(BENCH_FILES) > $(RESET_WORK)/files.f
 	@for test in $(RESET_TESTS); do for seed in $(SEEDS); do echo $$test $$seed; done; done | \
 	  CHECK_THREADS=1 xargs -P $(RESET_JOBS) -n 2 sh -c '$(CHECK_SIMULATOR) rtl $(RESET_WORK)/files.f $(BENCH_TOP) \
-	    $(RESET_WORK)/$$0_$$1.log 300 +test=$$0 +seed=$$1 $(RESET_FLAGS) +period_ns=1.111; echo $$? > $(RESET_WORK)/$$0_$$1.rc'
+	    $(RESET_WORK)/$$0_$$1.log 300 +test=$$0 +seed=$$1 $(RESET_FLAGS) +period_ns=$(CORE_PERIOD_NS); echo $$? > $(RESET_WORK)/$$0_$$1.rc'
 	@passed=0; failed=0; \
 	for test in $(RESET_TESTS); do for seed in $(SEEDS); do \
 	  run=$(RESET_WORK)/$${test}_$$seed; \
@@ -95,4 +99,4 @@ reset-seeds:
 
 b0-reset-seeds: b0-bench-src
 	$(MAKE) --no-print-directory reset-seeds RTL_FILES="$(B0_RTL_FILES)" BENCH_FILES="$(B0_BENCH_FILES)" \
-	  RESET_FLAGS=+pair RESET_WORK=build/b0/reset_seeds
+	  RESET_FLAGS=+pair RESET_WORK=$(B0_BUILD)/reset_seeds

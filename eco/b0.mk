@@ -1,9 +1,10 @@
 # B0 STEPPING
 # The frozen A0 sources stay in rtl/. B0 is rtl/ with eco/b0/rtl.patch
-# applied, in a copy under build/b0/src, synthesized into build/b0.
-B0_SRC         := build/b0/src
+# applied, in a copy under build/b0/src, synthesized into build/b0 (build/b0_1ghz
+# for the 1 GHz grade).
+B0_SRC         := $(B0_BUILD)/src
 B0_PATCH       ?= eco/b0/rtl.patch
-B0_SYNTH_FILES := $(patsubst rtl/%,$(B0_SRC)/rtl/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+B0_SYNTH_FILES := $(patsubst rtl/%,$(B0_SRC)/rtl/%,$(RTL_FILES))
 
 .PHONY: b0-src b0-synth
 
@@ -16,7 +17,7 @@ b0-src:
 	@! grep -i "hunk\|fuzz\|offset" $(B0_SRC)/patch.log
 
 b0-synth: b0-src
-	$(MAKE) --no-print-directory synth BUILD_DIR=build/b0 RTL_FILES="$(B0_SYNTH_FILES)"
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(B0_BUILD) RTL_FILES="$(B0_SYNTH_FILES)"
 
 # MUTANT PROOFS ON B0
 # B0's drain scheduler is A0's with one more output, busy. Sign-off's mutants

@@ -10,10 +10,10 @@ B0_DESIGN_RUNS := "+test=random +seed=1" "+test=random +seed=2 +shared" "+test=c
     "+test=pair_config +seed=13" "+test=ordering +seed=14 +pair" "+test=packing +seed=15 +pair" \
     "+test=reset_core +seed=16 +pair" "+test=reset_pcie +seed=17 +pair" "+test=random +seed=18 +pair" \
     "+test=random +seed=19 +shared +pair"
-B0_SRC         ?= build/b0/src
-B0_DESIGN      ?= build/b0/design.json
-B0_SIGNOFF     := signoff/estevan_wce_b0.toml
-B0_BENCH_BUILD := build/b0_bench
+B0_SRC         ?= $(B0_BUILD)/src
+B0_DESIGN      ?= $(B0_BUILD)/design.json
+B0_SIGNOFF     := signoff/estevan_wce_b0$(GRADE_SUFFIX).toml
+B0_BENCH_BUILD := $(B0_BUILD)_bench
 
 B0_RTL_FILES   = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(B0_DESIGN))
 B0_BENCH_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(B0_DESIGN))
@@ -24,10 +24,11 @@ B0_BENCH_RUNS  = $(shell python3 -c 'import json, sys, tomllib; \
 
 .PHONY: b0-bench-src b0-bench b0-traces
 
-b0-bench-src: b0-src
+b0-bench-src: b0-src grade-design
 	@test -f eco/b0/bench.patch || { echo "b0-bench-src: eco/b0/bench.patch is missing"; exit 1; }
 	rm -rf $(B0_SRC)/model $(B0_SRC)/tb $(B0_SRC)/design.json
-	cp -r model tb design.json $(B0_SRC)/
+	cp -r model tb $(B0_SRC)/
+	cp $(GRADE_DESIGN) $(B0_SRC)/design.json
 	patch -p1 -s -d $(B0_SRC) --no-backup-if-mismatch < eco/b0/bench.patch
 	python3 -c 'import json, sys; \
 	  source = sys.argv[1]; design = json.load(open(source + "/design.json")); \
@@ -47,7 +48,7 @@ b0-bench: b0-bench-src
 # Their writes of CTRL all have some of bits 15:1 set, which B0 ignores as A0
 # does. B0_TRACE_RTL can point at another copy of the B0 RTL.
 B0_TRACE_RTL ?= $(B0_SRC)/rtl
-B0_TRACE_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") + ",+trace" for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+B0_TRACE_RUNS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") + ",+trace" for a in json.load(open("$(GRADE_DESIGN)"))["bench"]["plusargs"]))')
 
 b0-traces: b0-src
 	rm -rf $(B0_BENCH_BUILD)/traces

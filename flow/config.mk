@@ -5,8 +5,9 @@ export PLATFORM        = asap7
 # SOURCES
 # The netlist comes from our own synthesis step, which the top Makefile runs.
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/estevan_wce.v
-export SDC_FILE            = constraints/flow.sdc
-export FLOW_SDC            = constraints/flow.sdc
+SDC_DIR                   ?= constraints
+export SDC_FILE            = $(SDC_DIR)/flow.sdc
+export FLOW_SDC            = $(SDC_DIR)/flow.sdc
 export NUM_CORES           = 8
 
 # LIBRARIES
@@ -85,3 +86,10 @@ export ROUTED_HOLD_MARGIN    = 10
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = flow/layer_rc.tcl
+
+# SPEED GRADE
+# A grade's own settings follow, and replace those above where they differ.
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+-include tools/grade_$(GRADE).mk
+endif
