@@ -2,6 +2,7 @@
 import argparse
 import hashlib
 import json
+import math
 import os
 import random
 import re
@@ -426,7 +427,7 @@ def logic_netlist(work, netlist):
     return copy
 
 
-def run_simulation(work, netlist, models, macros, timeout):
+def run_simulation(work, netlist, models, macros, timeout, period):
     file_list = work / "files.f"
     netlist = logic_netlist(work, netlist)
     file_list.write_text("\n".join([
@@ -439,6 +440,8 @@ def run_simulation(work, netlist, models, macros, timeout):
     log = work / "simulation.log"
     command = [SIMULATION_HOOK, "gate", str(file_list), "scan_shift_tb", str(log), f"{timeout:g}",
                f"+stimulus={work / 'stimulus.hex'}"]
+    if period is not None:
+        command.append(f"+period_ns={period}")
     started = time.time()
     try:
         returncode = subprocess.run(command, cwd=work).returncode
@@ -448,9 +451,10 @@ def run_simulation(work, netlist, models, macros, timeout):
     return returncode, log, time.time() - started
 
 
-def read_result(log, chains, returncode):
+def read_result(log, chains, returncode, period):
     faults = []
     text = log.read_text(errors="replace") if log.exists() else ""
+    used = re.search(r"^SCAN SHIFT PERIOD (\S+) ns", text, re.M)
     if returncode in (124, 137):
         faults.append("simulation timed out")
     elif returncode != 0:
@@ -471,7 +475,21 @@ def read_result(log, chains, returncode):
             faults.append(f"chain {index}: shift failed {detail}")
     if not re.search(r"^SCAN SHIFT PASS\b", text, re.M):
         faults.append("no SCAN SHIFT PASS line in the simulation log")
-    return faults
+
+    # A plusarg that the bench never read would still pass.
+    if period is not None:
+        if not used:
+            faults.append("no SCAN SHIFT PERIOD line in the simulation log")
+        elif used.group(1) != f"{period:.3f}":
+            faults.append(f"the bench shifted at {used.group(1)} ns, {period:.3f} ns asked")
+    return faults, used.group(1) if used else "?"
+
+
+def period_ns(text):
+    value = float(text)
+    if not (math.isfinite(value) and value > 0):
+        raise argparse.ArgumentTypeError(f"{text} is not a period in ns")
+    return value
 
 
 def main():
@@ -481,6 +499,7 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=300, help="seconds for the simulation")
     parser.add_argument("--trace-only", action="store_true", help="structural checks alone")
+    parser.add_argument("--period-ns", type=period_ns, help="shift period of both clocks (the bench takes 10 ns)")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -519,9 +538,10 @@ def main():
     # a fault of the enables or clocks also shows up in simulation.
     if not args.trace_only and traced:
         shift_cycles = write_bench_inputs(work, chains, args.seed)
-        returncode, log, seconds = run_simulation(work, args.netlist, models, macros, args.timeout)
-        faults += read_result(log, chains, returncode)
-        print(f"simulation: {shift_cycles} shift cycles, exit {returncode}, {seconds:.1f} s, log {log}")
+        returncode, log, seconds = run_simulation(work, args.netlist, models, macros, args.timeout, args.period_ns)
+        more, used = read_result(log, chains, returncode, args.period_ns)
+        faults += more
+        print(f"simulation: {shift_cycles} shift cycles at {used} ns, exit {returncode}, {seconds:.1f} s, log {log}")
 
     for fault in faults:
         print(f"SCAN FAULT {fault}")

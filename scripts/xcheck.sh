@@ -4,17 +4,28 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 source_dir=$root
 work=$root/build/estevan_wce/xcheck
 limit=300
+period=
 
 # A patched copy of the RTL (design.json and rtl/) can be given with --source,
 # and the bench still comes from this tree.
 while [ $# -gt 0 ]; do
   case $1 in
-    --source)  source_dir=$(cd "$2" && pwd) || exit 1; shift 2 ;;
-    --work)    work=$2; shift 2 ;;
-    --timeout) limit=$2; shift 2 ;;
-    *)         echo "usage: xcheck.sh [--source DIR] [--work DIR] [--timeout SECONDS]" >&2; exit 2 ;;
+    --source)    source_dir=$(cd "$2" && pwd) || exit 1; shift 2 ;;
+    --work)      work=$2; shift 2 ;;
+    --timeout)   limit=$2; shift 2 ;;
+    --period-ns) period=$2; shift 2 ;;
+    *)           echo "usage: xcheck.sh [--source DIR] [--work DIR] [--timeout SECONDS] [--period-ns NS]" >&2; exit 2 ;;
   esac
 done
+
+# Without --period-ns the bench keeps its own clk_core period (1.111 ns).
+plusargs=()
+if [ -n "$period" ]; then
+  if ! [[ $period =~ ^[0-9]*\.?[0-9]+$ ]] || [ "$(echo "$period > 0" | bc)" -ne 1 ]; then
+    echo "XCHECK FAIL: --period-ns $period is not a period in ns"; exit 1
+  fi
+  plusargs=("+period_ns=$period")
+fi
 
 mkdir -p "$work" || exit 1
 work=$(cd "$work" && pwd)
@@ -37,7 +48,7 @@ done < "$work/files.f"
 
 # RUN
 started=$(date +%s.%N)
-"${CHECK_SIMULATOR:-$root/tools/simulate.sh}" rtl "$work/files.f" xcheck_tb "$log" "$limit"
+"${CHECK_SIMULATOR:-$root/tools/simulate.sh}" rtl "$work/files.f" xcheck_tb "$log" "$limit" "${plusargs[@]}"
 status=$?
 seconds=$(echo "$(date +%s.%N) - $started" | bc)
 
@@ -49,6 +60,19 @@ fi
 if [ "$status" -ne 0 ]; then
   tail -5 "$log"; echo "XCHECK FAIL: simulation exited with $status"; exit 1
 fi
+
+# A plusarg that the bench never read would still pass, so the period that it
+# printed must be the one asked for.
+if [ -n "$period" ]; then
+  used=$(sed -n 's/^XCHECK PERIOD core \([^ ]*\) ns.*/\1/p' "$log" | head -1)
+  if [ -z "$used" ]; then
+    echo "XCHECK FAIL: no XCHECK PERIOD line in the log"; exit 1
+  fi
+  if [ "$used" != "$(LC_ALL=C printf '%.3f' "$period")" ]; then
+    echo "XCHECK FAIL: the bench ran clk_core at $used ns, $period ns asked"; exit 1
+  fi
+fi
+
 if ! grep -qx "XCHECK PASS" "$log"; then
   tail -5 "$log"; echo "XCHECK FAIL: no XCHECK PASS line in the log"; exit 1
 fi

@@ -5,8 +5,6 @@ module scan_shift_tb;
 
   `include "chains.svh"
 
-  localparam realtime HALF_PERIOD = 5.0ns;                 // 100 MHz shift on both clocks
-
   logic         clk_core = 1'b0;
   logic         clk_pcie = 1'b0;
   logic         scan_en  = 1'b1;
@@ -62,6 +60,7 @@ module scan_shift_tb;
   int          early_known [32];
   int          first_bad [32];
   string       stimulus_file;
+  real         period = 10.0;                              // ns, shift on both clocks
 
   // CHECK ONE CYCLE
   // Before the rising edge of shift cycle k, chain c shows the bit shifted in
@@ -88,6 +87,16 @@ module scan_shift_tb;
   initial begin
     int failed;
 
+    // SHIFT PERIOD
+    // An unreadable +period_ns comes back as 0, and a shift without delays could
+    // still pass, so the run is stopped.
+    if (!$value$plusargs("period_ns=%f", period)) period = 10.0;
+    $display("SCAN SHIFT PERIOD %.3f ns", period);
+    if (!(period > 0.0)) begin
+      $error("shift period %.3f ns is not a usable +period_ns", period);
+      $finish;
+    end
+
     if (!$value$plusargs("stimulus=%s", stimulus_file)) begin
       $error("no +stimulus file");
       $finish;
@@ -102,11 +111,11 @@ module scan_shift_tb;
     // SHIFT
     for (int cycle = 0; cycle < SHIFT_CYCLES; cycle++) begin
       scan_in = stimulus[cycle];
-      #(HALF_PERIOD);
+      #(period / 2);
       compare(cycle);
       clk_core = 1'b1;
       clk_pcie = 1'b1;
-      #(HALF_PERIOD);
+      #(period / 2);
       clk_core = 1'b0;
       clk_pcie = 1'b0;
     end

@@ -3,9 +3,8 @@
 
 module xcheck_tb;
 
-  localparam realtime CORE_PERIOD = 1.111ns;
   localparam realtime PCIE_PERIOD = 1.0ns;
-  localparam int      RESET_CYCLES = 12;                    // of clk_core, the slower clock
+  localparam int      RESET_CYCLES = 12;                    // of clk_core, no faster than clk_pcie in either grade
   localparam int      RUN_CYCLES = 600;                     // core cycles after each burst
   localparam int      READY_LIMIT = 200;
   localparam int      CREDIT_CYCLES = 64;                   // 64 header and 1,024 data credits
@@ -43,7 +42,23 @@ module xcheck_tb;
 
   estevan_wce dut (.*);
 
-  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+  // CLOCKS
+  real core_period = 1.111;                                 // ns, +period_ns for another grade
+  bit  period_read = 1'b0;
+
+  // An unreadable +period_ns comes back as 0, so anything not above zero stops
+  // the run before a clock with no delay can hang it.
+  initial begin : core_clock
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.111;
+    $display("XCHECK PERIOD core %.3f ns pcie %.3f ns", core_period, PCIE_PERIOD);
+    if (!(core_period > 0.0)) begin
+      $error("core period %.3f ns is not a usable +period_ns", core_period);
+      $finish;
+    end
+    period_read = 1'b1;
+    forever #(core_period / 2) clk_core = ~clk_core;
+  end
+
   always #(PCIE_PERIOD / 2) clk_pcie = ~clk_pcie;
 
   // JUDGEMENT
@@ -164,7 +179,8 @@ module xcheck_tb;
 
   // A packet that is never taken would stall the traffic below.
   initial begin
-    #(CORE_PERIOD * 6 * (RESET_CYCLES + READY_LIMIT + RUN_CYCLES));
+    wait (period_read);                                     // the clock block may start later at time 0
+    #(core_period * 6 * (RESET_CYCLES + READY_LIMIT + RUN_CYCLES));
     $error("traffic not finished after %0d core cycles", 6 * (RESET_CYCLES + READY_LIMIT + RUN_CYCLES));
     finish_run();
   end
