@@ -34,7 +34,7 @@ endef
 # A second round on the extracted parasitics, for paths through new cells
 # that still fail.
 define eco_timing_round
-	$(ECO_SCRIPT_ENV) ECO_SDC=$(SDC_DIR)/flow.sdc ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
+	$(ECO_SCRIPT_ENV) ECO_SDC=constraints/flow$(GRADE_SUFFIX).sdc ECO_SPEF=$(ECO_RESULTS)/6_final.spef \
 	  /usr/bin/time -v -o $(ECO_DIR)/timing_round_time.txt \
 	  $(LAYPNR) -threads $(ECO_THREADS) -exit -no_splash eco/b0_timing.tcl > $(ECO_DIR)/timing_round.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/timing_round.log; exit 1; }
@@ -56,13 +56,13 @@ endef
 
 # Routed timing of a DEF and its SPEF at every corner: eco_timing,DEF,SPEF,LOG.
 define eco_timing
-	CHECK_SDC=$(SDC_DIR)/flow.sdc VARS_TCL=$(ECO_VARS) CHECK_DEF=$(1) CHECK_CLOCKS=propagated CHECK_SPEF=$(2) \
+	CHECK_SDC=constraints/flow$(GRADE_SUFFIX).sdc VARS_TCL=$(ECO_VARS) CHECK_DEF=$(1) CHECK_CLOCKS=propagated CHECK_SPEF=$(2) \
 	  $(LAYPNR) -threads $(ECO_THREADS) -exit -no_splash flow/report_timing.tcl > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
 
 # The clock check of the final step, one corner a session: eco_clocks,DEF,SPEF,CORNER,LOG.
 define eco_clocks
-	CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$(3) CLOCK_ENFORCE=1 CHECK_SDC=$(SDC_DIR)/func.sdc VARS_TCL=$(ECO_VARS) \
+	CLOCK_DEF=$(1) CLOCK_SPEF=$(2) CLOCK_CORNER=$(3) CLOCK_ENFORCE=1 CHECK_SDC=constraints/func$(GRADE_SUFFIX).sdc VARS_TCL=$(ECO_VARS) \
 	  CLOCK_PORT_SKEW_PS=$(CLOCK_PORT_SKEW_PS) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) \
 	  $(LAYPNR) -threads $(ECO_THREADS) -exit -no_splash flow/clock_report.tcl > $(4) 2>&1 \
 	  || { grep -h "^CLOCK" $(4); tail -3 $(4); exit 1; }
@@ -70,7 +70,7 @@ endef
 
 # Slack at each new cell, and the new flops' leaves.
 define eco_cells_report
-	VARS_TCL=$(ECO_VARS) REPORT_DEF=$(ECO_DIR)/final.def REPORT_SPEF=$(ECO_DIR)/final.spef REPORT_SDC=$(SDC_DIR)/flow.sdc \
+	VARS_TCL=$(ECO_VARS) REPORT_DEF=$(ECO_DIR)/final.def REPORT_SPEF=$(ECO_DIR)/final.spef REPORT_SDC=constraints/flow$(GRADE_SUFFIX).sdc \
 	  ECO_EDITS=$(ECO_EDITS) $(LAYPNR) -threads $(ECO_THREADS) -exit -no_splash eco/b0_report.tcl > $(1) 2>&1 \
 	  || { tail -20 $(1); exit 1; }
 endef
