@@ -8,12 +8,10 @@ SHELL     := /bin/bash
 GRADE ?=
 ifeq ($(GRADE),)
 GRADE_SUFFIX   :=
-SDC_DIR        := constraints
 CORE_PERIOD_NS := 1.111
 GRADE_DESIGN   := design.json
 else ifeq ($(GRADE),1ghz)
 GRADE_SUFFIX   := _1ghz
-SDC_DIR        := constraints/1ghz
 CORE_PERIOD_NS := 1.0
 GRADE_DESIGN    = $(GRADE_BUILD)/design.json
 else
@@ -23,13 +21,13 @@ CONFIG_NAME := $(DESIGN)$(GRADE_SUFFIX)
 GRADE_BUILD := build/$(CONFIG_NAME)
 B0_BUILD    := build/b0$(GRADE_SUFFIX)
 BUILD_DIR   := $(GRADE_BUILD)
-export GRADE SDC_DIR BUILD_DIR
+export GRADE GRADE_SUFFIX BUILD_DIR
 
 # SOURCES
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 SRAM_LEF     := $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 FLOW_FILES  := $(sort $(wildcard flow/*.tcl)) flow/config.mk $(wildcard flow/grade_$(GRADE).mk tools/grade_$(GRADE).mk)
 
 .DEFAULT_GOAL := views
@@ -173,7 +171,7 @@ early: place grade-design
 grade-design:
 ifneq ($(GRADE),)
 	@mkdir -p $(GRADE_BUILD)
-	python3 scripts/grade_design.py --design design.json --period-ns $(CORE_PERIOD_NS) --sdc $(SDC_DIR)/func.sdc \
+	python3 scripts/grade_design.py --design design.json --period-ns $(CORE_PERIOD_NS) --sdc constraints/func$(GRADE_SUFFIX).sdc \
 	  --out $(GRADE_DESIGN)
 endif
 

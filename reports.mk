@@ -39,7 +39,7 @@ layout-room:
 # Hold at the fast corner in the functional mode, on the routed parasitics.
 layout-hold:
 	@mkdir -p $(REPORT_DIR)
-	@HOLD_DEF=$(REPORT_BASE)/final.def HOLD_SPEF=$(REPORT_RESULTS)/6_final.spef HOLD_SDC=$(SDC_DIR)/func.sdc \
+	@HOLD_DEF=$(REPORT_BASE)/final.def HOLD_SPEF=$(REPORT_RESULTS)/6_final.spef HOLD_SDC=constraints/func$(GRADE_SUFFIX).sdc \
 	  HOLD_CORNER=fast VARS_TCL=$(REPORT_VARS) $(REPORT_TIMER) -no_splash -exit flow/reports/report_hold.tcl \
 	  > $(REPORT_DIR)/hold.log 2>&1 || { grep -h "^HOLD" $(REPORT_DIR)/hold.log; tail -3 $(REPORT_DIR)/hold.log | grep -v "^HOLD"; exit 1; }
 	@grep -h "^HOLD" $(REPORT_DIR)/hold.log
@@ -94,7 +94,7 @@ area-report:
 	@set -o pipefail; python3 scripts/area_report.py classify --def $(REPORT_BASE)/final.def --lef $(REPORT_LEFS) \
 	  --out $(AREA_DIR) | tee $(AREA_DIR)/classes.log
 	@pids=""; for mode in func shift; do \
-	  AREA_DEF=$(REPORT_BASE)/final.def AREA_SPEF=$(REPORT_RESULTS)/6_final.spef AREA_SDC=$(SDC_DIR)/$$mode.sdc \
+	  AREA_DEF=$(REPORT_BASE)/final.def AREA_SPEF=$(REPORT_RESULTS)/6_final.spef AREA_SDC=constraints/$$mode$(GRADE_SUFFIX).sdc \
 	    AREA_CORNER=fast AREA_ENDPOINTS=$(AREA_DIR)/hold_endpoints.tsv VARS_TCL=$(REPORT_VARS) \
 	    $(REPORT_TIMER) -no_splash -exit flow/reports/report_hold_buffers.tcl > $(AREA_DIR)/hold_$$mode.log 2>&1 & \
 	  pids="$$pids $$!"; \

@@ -1,7 +1,7 @@
 # 1 GHz speed grade, functional mode: the 900 MHz part's functional constraints
 # with clk_core at 1.0 ns. Every port keeps its budget in ps, and the scan
 # ports' budget stays a fifth of the core period.
-set here [file join [file dirname [info script]] ..]
+set here [file dirname [info script]]
 set core_period 1000
 set pcie_period 1000
 source [file join $here clocks.sdc]

@@ -5,9 +5,8 @@ export PLATFORM        = asap7
 # SOURCES
 # The netlist comes from our own synthesis step, which the top Makefile runs.
 export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/estevan_wce.v
-SDC_DIR                   ?= constraints
-export SDC_FILE            = $(SDC_DIR)/flow.sdc
-export FLOW_SDC            = $(SDC_DIR)/flow.sdc
+export SDC_FILE            = constraints/flow$(if $(GRADE),_$(GRADE)).sdc
+export FLOW_SDC            = $(SDC_FILE)
 export NUM_CORES           = 8
 
 # LIBRARIES

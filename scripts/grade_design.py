@@ -22,11 +22,11 @@ def self_test():
     design = {"clocks": [{"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
                          {"port": "clk_pcie", "period_ns": 1.0, "target_ns": 1.0}],
               "flow": {"sdc": ["constraints/func.sdc"]}}
-    result = grade(json.loads(json.dumps(design)), 1.0, "constraints/1ghz/func.sdc")
+    result = grade(json.loads(json.dumps(design)), 1.0, "constraints/func_1ghz.sdc")
     assert result["clocks"][0]["period_ns"] == 1.0 and result["clocks"][1]["period_ns"] == 1.0, result
     for bad in ({**design, "clocks": design["clocks"][1:]}, {**design, "flow": {"sdc": ["other.sdc"]}}):
         try:
-            grade(json.loads(json.dumps(bad)), 1.0, "constraints/1ghz/func.sdc")
+            grade(json.loads(json.dumps(bad)), 1.0, "constraints/func_1ghz.sdc")
         except ValueError:
             continue
         raise AssertionError(f"a bad description was taken: {bad}")

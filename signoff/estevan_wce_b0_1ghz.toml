@@ -9,11 +9,11 @@ patience = 6
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/1ghz/func.sdc"]
+sdc = ["constraints/func_1ghz.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/1ghz/shift.sdc"]
+sdc = ["constraints/shift_1ghz.sdc"]
 
 # SCAN PORTS IN FUNCTIONAL MODE
 # The specification leaves the scan ports free in functional mode. They keep
