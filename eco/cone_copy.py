@@ -976,6 +976,9 @@ def plan(args):
     for seed in (args.seed, args.seed + 1, args.seed + 2):
         differing, missing = differing_points(patched, new, Stimulus(seed), ())
         points |= differing
+    # A point that reads other registers or ports than in the new netlist differs
+    # in some case, however rare, so its cone is taken from the new netlist too.
+    points |= set(reading_other(patched, new))
     for key in sorted(points):
         if key[0] == "kept":
             raise EcoFault(f"kept net {key[1]} still differs")
@@ -991,6 +994,7 @@ def plan(args):
     for seed in (args.seed + 3, args.seed + 4):
         differing, missing = differing_points(final, new, Stimulus(seed), ())
         faults += sorted(differing) + sorted(missing)
+    faults += reading_other(final, new)
     for key in faults[:20]:
         print(f"ECO FAULT still differs: {describe(key)}")
     if faults:
@@ -1068,6 +1072,14 @@ def point_supports(design, numbers):
             masks[net] = value
             stack.pop()
     return {point: masks.get(net, 0) for point, net in point_nets(design, ()).items()}
+
+
+def reading_other(design, new):
+    """Points of both netlists that read other registers, ports or macro pins."""
+    numbers = {}
+    design_supports = point_supports(design, numbers)
+    new_supports = point_supports(new, numbers)
+    return sorted(k for k in new_supports if k in design_supports and design_supports[k] != new_supports[k])
 
 
 def verify(args):
