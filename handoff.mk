@@ -132,3 +132,28 @@ handoff-corners-%:
 	  --pair $(mode) $(corner) $(call handoff_work,$*)/$(mode)_reference_$(corner).slack $(call handoff_work,$*)/$(mode)_alone_$(corner).slack)) \
 	  > $(call handoff_work,$*)/corners.txt || { cat $(call handoff_work,$*)/corners.txt; exit 1; }
 	cat $(call handoff_work,$*)/corners.txt
+
+# DROP-IN
+# The 1 GHz grade takes the 900 MHz part's slot, so each revision's abstracts
+# must have the same size, pins with their layers and places, supply pins and
+# obstructions. A copy of the grade's A0 abstract with one pin moved by
+# 0.144 um must be refused. Both grades' hand-off views are read, never made here.
+DROP_IN_900  ?= build/handoff
+DROP_IN_1GHZ ?= build/handoff_1ghz
+DROP_IN_WORK ?= build/drop_in
+
+.PHONY: drop-in
+drop-in:
+	rm -rf $(DROP_IN_WORK) && mkdir -p $(DROP_IN_WORK)
+	@set -e; for revision in A0 B0; do \
+	  python3 scripts/handoff_match.py --same-abstract $(DROP_IN_900)/$$revision/$(DESIGN).lef $(DROP_IN_1GHZ)/$$revision/$(DESIGN).lef; \
+	done
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  match = re.search(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text); assert match, "no pin shape"; \
+	  x1, y1, x2, y2 = (float(value) for value in match.groups()); \
+	  moved = f"RECT  {x1 + 0.144:g} {y1} {x2 + 0.144:g} {y2} ;"; \
+	  open(sys.argv[2], "w").write(text[:match.start()] + moved + text[match.end():])' \
+	  $(DROP_IN_1GHZ)/A0/$(DESIGN).lef $(DROP_IN_WORK)/moved_pin.lef
+	@status=0; python3 scripts/handoff_match.py --same-abstract $(DROP_IN_900)/A0/$(DESIGN).lef $(DROP_IN_WORK)/moved_pin.lef || status=$$?; \
+	  test $$status -eq 1 || { echo "drop-in: the copy with a moved pin was not refused"; exit 1; }; \
+	  echo "drop-in: the copy with a moved pin was refused, as it must be"
