@@ -145,6 +145,16 @@ SIGNOFF_FLAGS ?= --release
 signoff:
 	$(MAKE) --no-print-directory signoff-a0
 	$(MAKE) --no-print-directory signoff-b0
+ifeq ($(GRADE),)
+	$(MAKE) --no-print-directory rebuild-check
+endif
+
+# FROZEN 900 MHZ PART
+# The 900 MHz A0 and B0 layouts and netlists must equal release 1.1's byte for
+# byte, whatever the 1 GHz grade changes in the shared files.
+.PHONY: rebuild-check
+rebuild-check:
+	sha256sum --check runs/release_1_1.sha256
 
 signoff-a0: views grade-design
 	signoff run signoff/$(CONFIG_NAME).toml $(SIGNOFF_FLAGS)
