@@ -133,3 +133,49 @@ Second review
      - serious
      - Each slot stores stream bit 0 in A0, and the continue test compares it.
      - run ``packing`` (A0 continue rule); B0 run ``packing +pair``
+
+Speed grade
+-----------
+
+These cases were raised against the plan for the 1 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - An RTL or flow change made for 1 GHz rebuilds the released 900 MHz part differently.
+     - serious
+     - The 900 MHz configurations keep release 1.1's RTL, constraints and settings. A grade's settings live in its own file, and a 1 GHz RTL change would be a patch on a copy.
+     - ``make rebuild-check`` (part of ``make signoff``) against release 1.1's hashes; run rebuild_900
+   * - G2
+     - B0 fails at 1 GHz once A0 is routed, and the routed A0 can't be given back.
+     - serious
+     - A0 keeps 30 ps of loop slack and free sites and leaf fanout around the units that B0 touches, and the scripted ECO runs on each candidate A0 before it is taken.
+     - run grade_r1 (ECO on the candidate: 105 cells added, none moved, loop 70.6 ps); B0 sign-off of the grade
+   * - G3
+     - The 1 GHz synthesis grows past 52% of the same core, so the floorplan check can't pass.
+     - moderate
+     - The grade gains its speed after synthesis (thresholds, placement, sizing), and synthesis stays in the band.
+     - ``make check-floorplan GRADE=1ghz`` (51.9%); run grade_r1
+   * - G4
+     - Chains hold 500 flops with 22 free places, so flops added for the loop stop the scan order.
+     - moderate
+     - Chains may take up to 600 flops, with 32 chains and their ports kept.
+     - floorplan check (32 chains of at most 600); ``make scan-sim GRADE=1ghz``; B0 chain 23 at 501
+   * - G5
+     - Clock skew is spent on the loop, whose worst paths start and end on the same table and age registers.
+     - minor
+     - Skew is scheduled only for paths between different registers, within the port-register limit of 30 ps.
+     - run grade_r1 (no skew scheduled, since no class fails)
+   * - G6
+     - The project's own checks run the 1 GHz grade at 1.111 ns.
+     - serious
+     - Every testbench, scan, X and B0 run of the grade takes its period from the grade.
+     - ``make ... GRADE=1ghz`` (bench, scan-sim, xcheck, reset-seeds, b0-traces); sign-off's bench at the design description's 1.0 ns
+

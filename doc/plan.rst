@@ -188,6 +188,37 @@ Egress FIFO flush. Both resets end in one handshake that empties the FIFOs.
 - The PCIe side ignores the write pointers except in its run state, so the
   pointer jump at the clear is never read as data.
 
+Speed grades
+------------
+
+The block comes in two grades with the same RTL, outline, pins, SRAMs and
+layout settings. The 900 MHz part runs ``clk_core`` at 1.111 ns and the
+1 GHz grade at 1.0 ns. ``clk_pcie`` is 1.0 ns in both. The port budgets are
+the same in ps, because the neighbours' delays don't shrink with the clock,
+so the core side of an ingress input has 465 ps at 1 GHz against 576 ps. The
+scan ports take a fifth of the core period (200 ps), and shift stays at
+10 ns. Every testbench, scan shift, X check and reset run of a grade uses
+that grade's core period (``make ... GRADE=1ghz``).
+
+Sustained rate with both clocks at 1 GHz:
+
+- Ingress accepts one combinable write per core cycle, up to 64 bytes, so
+  64 GB/s (512 Gb/s). The workload run offers 2,500 combinable writes back to
+  back and the block accepts all of them in 2,500 core cycles at 1.0 ns, as
+  at 1.111 ns.
+- The drain forms one piece, at most one 64-byte beat, per core cycle, and
+  the egress port sends one beat per PCIe cycle and starts the next TLP in
+  the cycle after the last beat. Both are 64 GB/s at 1 GHz, so with full-line
+  writes the ingress, the drain and the port run at the same rate, 28% above
+  the 400G line rate of 50 GB/s. At 900 MHz the drain (57.6 GB/s) is the
+  limit and the port waits one cycle in ten.
+- Partial lines cost one drain cycle per piece, and the workload's mix of
+  16, 32 and 64-byte writes fills about half a line per write, so the drain
+  runs at about half its rate there.
+
+The 1 GHz grade closes with the 900 MHz settings (run grade_r1), with
+71.0 ps of loop slack at SS against the 30 ps kept for B0.
+
 Write path
 ----------
 
