@@ -18,7 +18,7 @@ eight threads, 8 min 28 s, exit 0.
    * - ``build/estevan_wce/final.v``
      - ``8ca4c75a...e531690``
    * - ``build/b0/eco/final.def``
-     - ``a90584eb...e33e24b``
+     - ``a90584eb...033e24b``
    * - ``build/b0/eco/final.v``
      - ``9a24d2a9...c9898e0``
 
