@@ -233,3 +233,21 @@ accepted 1 to 7 cycles after a combinable write that fills a whole line of
 an otherwise empty block is refused, and one accepted 8 or more cycles after
 it is taken. The sweep covered no back-pressure, no idle or eviction close
 and no traffic on other streams, and it is not a make target.
+
+1 GHz grade: survivor 12
+------------------------
+
+Sign-off's mutation check on the 1 GHz configuration (``make ci-signoff
+GRADE=1ghz``, and run record_1ghz_r1) passes its bars with a third survivor
+beside 19 and 109. Mutant 12 holds ``second_stage_n`` at 1 in
+``rst_early = ~second_stage_n`` of the core reset synchronizer, so
+``ing_ready`` is no longer cleared one edge before the rest of the core
+domain. The testbench's ``reset_core`` run (seed 8) catches it at 1.111 ns
+and misses it at 1.0 ns, where both clocks have the same period and the
+reset falls at another point of the core cycle. The testbench is locked for
+this release, so the better test is our own reset run at more seeds at the
+grade's period: ``make reset-seeds GRADE=1ghz`` on a copy of the RTL with
+this fault failed 30 of the 60 core-reset seeds (``ing_ready is 1 at edge 3
+of a core reset``), and on the real RTL it passes 120 of 120, as does
+``make b0-reset-seeds GRADE=1ghz``. ``make reset-seeds`` is outside CI, so a
+later change that hides the fault from it shows only when it is run.
