@@ -14,6 +14,12 @@ define handoff_sdc
 	  || { tail -10 $(4); exit 1; }
 endef
 
+# Stand-alone SDC on the hand-off netlist and SPEF: $(1) views folder, $(2) constraints, $(3) SDC, $(4) log, $(5) corners
+define handoff_view_sdc
+	HANDOFF_SDC_CORNERS="$(5)" HANDOFF_NETLIST=$(1)/$(DESIGN).v HANDOFF_SPEF_STEM=$(1)/$(DESIGN) HANDOFF_MODE_SDC=$(2) HANDOFF_SDC=$(3) \
+	  $(HANDOFF_ROUTER) flow/handoff/handoff_sdc.tcl > $(4) 2>&1 || { tail -10 $(4); exit 1; }
+endef
+
 # Liberty, SPEF, abstract and netlist, one corner a session: $(1) database, $(2) SDC, $(3) folder, $(4) log folder
 define handoff_views
 	@set -e; for corner in slow typical fast; do \
