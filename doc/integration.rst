@@ -153,6 +153,19 @@ pins and obstructions of B0's abstract must equal A0's (``make handoff``
 fails otherwise), a change from A0 to B0 replaces the GDS, netlist, Liberty,
 SPEF and SDC and leaves the LEF and floorplan as they are.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block comes in a 900 MHz part and a 1 GHz grade (``clk_core`` at 1.0 ns),
+each in A0 and B0. Every target above takes ``GRADE=1ghz`` for the 1 GHz
+grade, which goes to ``build/handoff_1ghz``. Both grades have the same die,
+pins, layers, supply pins, obstructions and SRAMs, so one slot takes either.
+``make drop-in`` compares the two grades' abstracts of each revision and
+fails on any difference (run handoff_1ghz_r1 against release 1.1's views).
+The grades differ in their Liberty, SPEF, netlist, GDS and SDC, whose
+``clk_core`` period is 1.0 ns in the 1 GHz files. The port budgets in ps are
+the same in both.
+
 Manifest
 ~~~~~~~~
 
@@ -226,8 +239,8 @@ abstracts differ.
 Clocks and resets
 -----------------
 
-- ``clk_core`` (900 MHz) and ``clk_pcie`` (1.0 GHz) enter on the north edge
-  and are asynchronous to each other. The block has its own clock trees; the
+- ``clk_core`` (900 MHz, or 1.0 GHz in the 1 GHz grade) and ``clk_pcie``
+  (1.0 GHz) enter on the north edge and are asynchronous to each other. The block has its own clock trees; the
   Liberty view gives the insertion delay of each.
 - ``rst_core_n`` and ``rst_pcie_n`` are asynchronous, active low, and are
   synchronized inside on both clocks, assertion and release alike. They may
