@@ -195,7 +195,7 @@ foreach {clock first_chain chain_count} {clk_core 0 26 clk_pcie 26 6} {
     # Stitch again
     set index $first_chain
     foreach chain $new_chains old $old_chains {
-        if {[llength $chain] > 500} { error "chain $index has [llength $chain] flops, more than 500" }
+        if {[llength $chain] > 600} { error "chain $index has [llength $chain] flops, more than the specification's 600" }
         set previous [[[$block findInst "scan_in_buffer_$index"] findITerm Y] getNet]
         foreach flop $chain {
             scan_connect [$flop findITerm SI] $previous
