@@ -16,6 +16,7 @@ module xcheck_tb;
   logic         rst_pcie_n = 1'b0;
   logic         ing_valid = 1'b0;
   logic         ing_ready;
+  bit           stalled = 1'b0;                             // a ready or traffic time-out was reported
   logic [1:0]   ing_kind = '0;
   logic [63:0]  ing_addr = '0;
   logic [511:0] ing_data = '0;
@@ -159,7 +160,7 @@ module xcheck_tb;
     $display("XCHECK %0d core and %0d PCIe cycles judged, %0d unknown samples", core_cycles, pcie_cycles, unknown_count);
     $display("XCHECK %0d ready cycles, %0d reads, %0d TLPs (%0d ends), %0d beats",
              ready_cycles, read_count, sop_count, eop_count, beat_count);
-    passed = 1'b1;
+    passed = !stalled;
     if (unknown_count != 0) begin
       $error("%0d unknown output samples after reset", unknown_count);
       passed = 1'b0;
@@ -182,6 +183,7 @@ module xcheck_tb;
     wait (period_read);                                     // the clock block may start later at time 0
     #(core_period * 6 * (RESET_CYCLES + READY_LIMIT + RUN_CYCLES));
     $error("traffic not finished after %0d core cycles", 6 * (RESET_CYCLES + READY_LIMIT + RUN_CYCLES));
+    stalled = 1'b1;
     finish_run();
   end
 
@@ -191,8 +193,10 @@ module xcheck_tb;
       @(negedge clk_core);
       waited++;
     end
-    if (ing_ready !== 1'b1)
+    if (ing_ready !== 1'b1) begin
       $error("ing_ready did not rise within %0d core cycles of the %s", READY_LIMIT, after);
+      stalled = 1'b1;
+    end
   endtask
 
   initial begin
