@@ -16,6 +16,23 @@ estevan_wce,setup_slack_ns,0.03297
 estevan_wce,synth_cells,46764
 estevan_wce,timed_endpoints,67070
 estevan_wce,wire_length_um,632097
+estevan_wce_1ghz,bench_cycles,7661
+estevan_wce_1ghz,bench_ingress_accept_pct,100
+estevan_wce_1ghz,bench_workload_end_ns,6053
+estevan_wce_1ghz,bench_workload_start_ns,3553
+estevan_wce_1ghz,cell_area_um2,9737.54
+estevan_wce_1ghz,core_area_um2,23312.1
+estevan_wce_1ghz,die_area_um2,24920.7
+estevan_wce_1ghz,excepted_endpoints,124
+estevan_wce_1ghz,exceptions,8
+estevan_wce_1ghz,hold_slack_ns,0.007513
+estevan_wce_1ghz,max_delays_ns,1
+estevan_wce_1ghz,period_ns,1
+estevan_wce_1ghz,power_mw,163.308
+estevan_wce_1ghz,setup_slack_ns,0.033608
+estevan_wce_1ghz,synth_cells,46867
+estevan_wce_1ghz,timed_endpoints,67070
+estevan_wce_1ghz,wire_length_um,606713
 estevan_wce_b0,bench_cycles,7651
 estevan_wce_b0,bench_ingress_accept_pct,100
 estevan_wce_b0,bench_workload_end_ns,6721
