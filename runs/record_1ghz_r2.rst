@@ -35,8 +35,8 @@ A0's own checks then passed: ``SCAN PASS``, ``XCHECK PASS`` at 1.0 ns
 the core, 2,548 pins on their sides and layers), and ``threshold_share``
 (SLVT 2,235 of 56,843 cells, 3.9%).
 
-The layout of this run equals run grade_r1's (``final.def`` sha256
-1788e4b5..., ``final.v`` 161d2cf6...).
+The run's ``final.def`` has sha256 1788e4b5..., its ``final.v`` 161d2cf6...;
+they were not compared with run grade_r1's files here.
 
 Not run: the B0 ECO's sign-off with ``--record``, so ``signoff.csv`` has no
 row for ``estevan_wce_b0_1ghz`` yet, and no release-bar run of either 1 GHz

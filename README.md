@@ -56,6 +56,24 @@ table of runs.
 
 ## Status
 
+Release 1.2, a 1 GHz grade of A0 and B0 for the same slot, is in progress
+and not released. Done so far: the grade's locked limits, configurations,
+constraints and build folders (`make ... GRADE=1ghz`); its first layout with
+release 1.1's settings, which closes (run `grade_r1`, `runs/grade_r1.rst`);
+the byte-for-byte rebuild of the 900 MHz part (run `rebuild_900`,
+`runs/rebuild_900.rst`, and `make rebuild-check`); and the whole sign-off of
+the 1 GHz A0 from a clean clone, `SIGNOFF PASS estevan_wce_1ghz: 29 passed`
+with its figures recorded (run `record_1ghz_r2`, `runs/record_1ghz_r2.rst`:
+setup +33.6 ps, hold +7.5 ps, 163.31 mW, SLVT 3.9%). Open for 1.2: the
+recorded whole sign-off of the 1 GHz B0, the release-bar run of all four
+configurations from a clean clone of one commit (about 7 h 30 min, since the
+1 GHz timing audits take 3 h 15 min), the hand-off of both grades from a
+clean clone (the last one, `handoff_1ghz_r1`, ran from a working tree with
+uncommitted changes), `make ci` from a fresh clone of the latest commit, and
+the release notes. Weaknesses found on the way: mutant 12 (the early core
+reset held off) escapes the locked testbench at 1.0 ns and is caught only by
+`make reset-seeds GRADE=1ghz` (`runs/mutants.rst`).
+
 Release 1.1 (`RELEASE.rst`) is signed off from commit 663839e in run
 `release_r6` (`runs/release_r6.rst`): one `make signoff` from a clean clone
 with an empty build folder and an empty HOME, both revisions in one call,
