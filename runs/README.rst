@@ -239,3 +239,10 @@ Other records
   layout and the global-route congestion map of its clock tree database.
 - The loop slack and the clock-gating check of each stage are in the layout
   records (``layout_r2.rst`` and ``layout_r3.rst``).
+- ``grade_r1.rst``: the 1 GHz grade's gap, measured on release 1.1's layout
+  at 1.0 ns and on a first 1 GHz layout with release 1.1's settings, which
+  closes; with ``grade_r1_routed.png`` and ``grade_r1_congestion.png``.
+- ``rebuild_900.rst``: the 900 MHz part rebuilt from a clean clone, byte for
+  byte equal to release 1.1's layouts and netlists.
+- ``record_1ghz_r2.rst``: the whole sign-off of the 1 GHz A0 from a clean
+  clone, which wrote its rows of ``signoff.csv``; the B0 half was not run.
