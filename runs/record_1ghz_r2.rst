@@ -41,3 +41,12 @@ they were not compared with run grade_r1's files here.
 Not run: the B0 ECO's sign-off with ``--record``, so ``signoff.csv`` has no
 row for ``estevan_wce_b0_1ghz`` yet, and no release-bar run of either 1 GHz
 configuration.
+
+Layout
+------
+
+.. image:: record_1ghz_r2_routed.png
+
+The routed 1 GHz A0 of this run, as the build draws it (``layout.png``).
+Its global-route congestion report ends with 0 overflow; the congestion map
+of the same settings is ``grade_r1_congestion.png``.
