@@ -69,8 +69,9 @@ recorded whole sign-off of the 1 GHz B0, the release-bar run of all four
 configurations from a clean clone of one commit (about 7 h 30 min, since the
 1 GHz timing audits take 3 h 15 min), the hand-off of both grades from a
 clean clone (the last one, `handoff_1ghz_r1`, ran from a working tree with
-uncommitted changes), `make ci` from a fresh clone of the latest commit, and
-the release notes. Weaknesses found on the way: mutant 12 (the early core
+uncommitted changes), and the release notes. `make ci` passed from a fresh
+clone of commit 464a383 with an empty HOME (run `ci_r8`: `ci: 8 passed,
+0 failed`, 864 s); the later commits change only run records. Weaknesses found on the way: mutant 12 (the early core
 reset held off) escapes the locked testbench at 1.0 ns and is caught only by
 `make reset-seeds GRADE=1ghz` (`runs/mutants.rst`).
 
