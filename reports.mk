@@ -103,3 +103,16 @@ area-report:
 	for mode in func shift; do sed -n "s/^AREA /AREA $$mode: /p" $(AREA_DIR)/hold_$$mode.log; done; \
 	if [ $$failed -ne 0 ]; then tail -n 3 $(AREA_DIR)/hold_func.log $(AREA_DIR)/hold_shift.log; exit 1; fi
 	@set -o pipefail; python3 scripts/area_report.py summarize --dir $(AREA_DIR) | tee $(AREA_DIR)/summary.log
+
+# THRESHOLD VOLTAGES BY UNIT
+# RVT, LVT and SLVT cells of the routed block by unit and, with THRESHOLD_POWER
+# set to the power/instances.tsv of a sign-off run on the same layout, their
+# leakage at that run's power corner (TT). For B0, REPORT_BASE=$(B0_BUILD)/eco.
+THRESHOLD_POWER ?=
+.PHONY: threshold-report
+threshold-report:
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/threshold_report.py --self-test
+	python3 scripts/unit_map.py --def $(REPORT_BASE)/final.def --lef $(REPORT_LEFS) --out $(REPORT_DIR)/units.txt
+	set -o pipefail; python3 scripts/threshold_report.py --units $(REPORT_DIR)/units.txt --def $(REPORT_BASE)/final.def \
+	  $(if $(THRESHOLD_POWER),--power $(THRESHOLD_POWER)) | tee $(REPORT_DIR)/thresholds.txt
