@@ -116,3 +116,12 @@ threshold-report:
 	python3 scripts/unit_map.py --def $(REPORT_BASE)/final.def --lef $(REPORT_LEFS) --out $(REPORT_DIR)/units.txt
 	set -o pipefail; python3 scripts/threshold_report.py --units $(REPORT_DIR)/units.txt --def $(REPORT_BASE)/final.def \
 	  $(if $(THRESHOLD_POWER),--power $(THRESHOLD_POWER)) | tee $(REPORT_DIR)/thresholds.txt
+
+# SLACK BY CLOCK
+# The worst setup at SS and hold at FF of each clock, functional paths and scan
+# inputs apart, read from the timing tables of a sign-off run (REPORT_SIGNOFF,
+# by default the configuration's last whole run).
+.PHONY: clock-slack
+clock-slack:
+	python3 scripts/clock_slack.py --self-test
+	python3 scripts/clock_slack.py $(REPORT_SIGNOFF)

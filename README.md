@@ -179,6 +179,7 @@ floorplan and scan check, and ends with a line `ci: N passed, N failed`.
 | `make b0-bench`, `b0-traces`, `b0-eco-checks` | the B0 testbench runs, the A0 port traces held on B0 cycle for cycle, and scan shift and X check on B0 |
 | `make layout-reports` | cell classes, functional and scan hold, room around the units, pictures, congestion map and IR per rail |
 | `make threshold-report` | RVT, LVT and SLVT cells of the routed block by unit, with their leakage at TT from a sign-off run's instance power table (`THRESHOLD_POWER`); `REPORT_BASE=build/b0.../eco` for B0 |
+| `make clock-slack` | the worst setup at SS and hold at FF of each clock, functional paths and scan inputs apart, from a sign-off run's timing tables (`REPORT_SIGNOFF`, by default `build/signoff/NAME`) |
 | `make area-report` | hold buffers by path class with their endpoints' hold slack at FF with and without them, and the inverters on register outputs by load, into `build/area` (about 20 s) |
 | `make bench` | the testbench's twelve runs in the simulator |
 | `make reset-seeds`, `b0-reset-seeds` | both reset tests at more seeds (`SEEDS`, 100 to 159 by default), on A0 and on B0 in pair mode (outside CI, about 30 s) |
