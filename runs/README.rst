@@ -246,3 +246,7 @@ Other records
   byte equal to release 1.1's layouts and netlists.
 - ``record_1ghz_r2.rst``: the whole sign-off of the 1 GHz A0 from a clean
   clone, which wrote its rows of ``signoff.csv``; the B0 half was not run.
+- ``handoff_r7.rst``: the hand-off folders of both grades and revisions from
+  one clean clone (handoff_r7 at 900 MHz, handoff_1ghz_r2 at 1 GHz), the
+  rebuild check of the 900 MHz part, each port's slack per corner, and the
+  drop-in comparison of the two grades' abstracts.
