@@ -250,3 +250,7 @@ Other records
   one clean clone (handoff_r7 at 900 MHz, handoff_1ghz_r2 at 1 GHz), the
   rebuild check of the 900 MHz part, each port's slack per corner, and the
   drop-in comparison of the two grades' abstracts.
+- ``figures_r1.rst``: per-clock slack, power split between logic and SRAMs,
+  thresholds and leakage by unit, and cell counts of the four signed-off
+  layouts (900 MHz and 1 GHz, A0 and B0), from partial sign-off calls and
+  the project's report targets.
