@@ -254,3 +254,7 @@ Other records
   thresholds and leakage by unit, and cell counts of the four signed-off
   layouts (900 MHz and 1 GHz, A0 and B0), from partial sign-off calls and
   the project's report targets.
+- ``record_b0_1ghz_r1.rst``: the whole sign-off of the 1 GHz B0 from a clean
+  clone, which failed on the equivalence check's time (160 pending-count
+  registers undecided) with every other check passing; its figures were not
+  committed.
