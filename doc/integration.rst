@@ -161,7 +161,8 @@ each in A0 and B0. Every target above takes ``GRADE=1ghz`` for the 1 GHz
 grade, which goes to ``build/handoff_1ghz``. Both grades have the same die,
 pins, layers, supply pins, obstructions and SRAMs, so one slot takes either.
 ``make drop-in`` compares the two grades' abstracts of each revision and
-fails on any difference (run handoff_1ghz_r1 against release 1.1's views).
+fails on any difference (run handoff_1ghz_r1 against release 1.1's views;
+run handoff_r7 on both grades' hand-off from one clean clone).
 The grades differ in their Liberty, SPEF, netlist, GDS and SDC, whose
 ``clk_core`` period is 1.0 ns in the 1 GHz files. The port budgets in ps are
 the same in both.

@@ -217,7 +217,8 @@ Sustained rate with both clocks at 1 GHz:
   runs at about half its rate there.
 
 The 1 GHz grade closes with the 900 MHz settings (run grade_r1), with
-71.0 ps of loop slack at SS against the 30 ps kept for B0.
+71.0 ps of loop slack at SS against the 30 ps kept for B0; the B0 ECO on it
+leaves 70.6 ps (runs record_b0_1ghz_r1 and r2).
 
 Write path
 ----------

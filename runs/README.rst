@@ -258,3 +258,6 @@ Other records
   clone, which failed on the equivalence check's time (160 pending-count
   registers undecided) with every other check passing; its figures were not
   committed.
+- ``record_b0_1ghz_r2.rst``: the whole sign-off of the 1 GHz B0 at patience
+  12, which wrote its rows of ``signoff.csv``: every check passes but
+  ``equiv``, left open as a tool item, and what stands in for it.

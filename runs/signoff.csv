@@ -51,3 +51,21 @@ estevan_wce_b0,setup_slack_ns,0.023552
 estevan_wce_b0,synth_cells,47019
 estevan_wce_b0,timed_endpoints,67078
 estevan_wce_b0,wire_length_um,634482
+estevan_wce_b0_1ghz,bench_cycles,7661
+estevan_wce_b0_1ghz,bench_ingress_accept_pct,100
+estevan_wce_b0_1ghz,bench_workload_end_ns,6053
+estevan_wce_b0_1ghz,bench_workload_start_ns,3553
+estevan_wce_b0_1ghz,cell_area_um2,9748.13
+estevan_wce_b0_1ghz,core_area_um2,23312.1
+estevan_wce_b0_1ghz,die_area_um2,24920.7
+estevan_wce_b0_1ghz,eco_cells_added_and_moved,105
+estevan_wce_b0_1ghz,excepted_endpoints,124
+estevan_wce_b0_1ghz,exceptions,8
+estevan_wce_b0_1ghz,hold_slack_ns,0.007457
+estevan_wce_b0_1ghz,max_delays_ns,1
+estevan_wce_b0_1ghz,period_ns,1
+estevan_wce_b0_1ghz,power_mw,163.331
+estevan_wce_b0_1ghz,setup_slack_ns,0.032008
+estevan_wce_b0_1ghz,synth_cells,46978
+estevan_wce_b0_1ghz,timed_endpoints,67078
+estevan_wce_b0_1ghz,wire_length_um,608960

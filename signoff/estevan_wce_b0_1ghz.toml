@@ -7,8 +7,10 @@ design = "build/b0_1ghz/design.json"
 # The 1 GHz B0 needs more for its equivalence check: the ECO keeps the 1 GHz
 # A0's adder tree for the order control's pending counts while the B0
 # synthesis builds its own, and at patience 6 the solver's hour ended with
-# those 160 registers undecided (run record_b0_1ghz_r1), which make
-# b0-eco-equiv proves equal through the B0 synthesis.
+# those 160 registers undecided (run record_b0_1ghz_r1). At patience 12 it
+# ends after about two hours with 32 undecided (run record_b0_1ghz_r2), which
+# stand in signoff/pending; make b0-eco-equiv proves them equal through the
+# B0 synthesis.
 patience = 12
 
 # MODES

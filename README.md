@@ -22,58 +22,95 @@ layout and the congestion map are in `runs/`.
 
 ## Targets and results
 
-A0 is the layout of run `area_r2` and B0 the ECO made on it, both built
-from commit 4d95ec0 (the ECO's hold margins set in 9d3c0e2, which left its
-layout unchanged). Sign-off figures come from run `record_r1`, one whole
-sign-off of both revisions from a clean clone, which also wrote
-`runs/signoff.csv`; the release run `release_r6` found every one of them
-equal. Figures marked (flow) come from our own reports on the
-extracted wires, the scan shift and floorplan figures from the make targets
-named, and the cell counts from `make area-report` and `make layout-reports`.
-Release 1.0.1's figures are in `RELEASE.rst`, and `runs/README.rst` holds the
-table of runs.
+The block comes in two speed grades with the same outline, pins, SRAMs and
+function: the 900 MHz part (release 1.1, frozen) and the 1 GHz grade, with
+`clk_core` at 1.0 ns and every other target unchanged. Each grade has A0 and
+its B0 ECO.
 
-| target | specification | A0 | B0 |
-|---|---|---|---|
-| `clk_core` setup, SS, 5% OCV, 35 ps uncertainty | 900 MHz, slack at least 0 | +33.0 ps | +23.6 ps |
-| `clk_pcie` setup, SS | 1.0 GHz, slack at least 0 | +38.9 ps | +38.9 ps |
-| hold at FF, 8 ps uncertainty | slack at least 0; the block keeps 6 ps for flat timing at the top | `clk_core` +8.9 ps functional, +8.1 ps scan; `clk_pcie` +7.1 ps functional (an egress FIFO SRAM address), +11.9 ps scan | `clk_core` +8.4 ps functional, +9.3 ps scan; `clk_pcie` +7.1 ps functional, +11.9 ps scan |
-| scan shift mode | 100 MHz, 2.0 ns port budgets | setup +7.65 ns; 32 chains of at most 500 flops shift (`make scan-sim`) | the two new flops on chains 20 and 22 (500 flops each); shift passes (`make b0-eco-checks`) |
-| port budgets, drivers and loads | ingress 500/550 ps, egress 450/400 ps, pass-through 450/400 ps | sdc, constrained and exceptions pass | as A0 |
-| throughput | one combinable write per core cycle | `ingress_accept_pct` 100 | 100 |
-| loop slack kept for B0 | at least 30 ps at SS | 65.5 ps (flow) | 64.9 ps (flow) |
-| outline | die's west and east edges 1.4 times north and south; 52% at the start | die 133.38 x 186.84 um (24,921 um2, limit 24,950), ratio 1.4008; core 129.06 x 180.63 um, 52.0% | frozen, the same |
-| pin sides and layers | ingress and `rxd_in` west, egress and `rxd_out` east, the rest north; signals M1 to M7 | 2,548 pins on their sides (`make check-floorplan`) | frozen, the same |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.32% VDD, 1.21% VSS | 1.32% VDD, 1.21% VSS |
-| clock pin slew at TT | at most 60 ps | 42.6 ps | 42.6 ps |
-| SLVT share | at most 25% of cells | 3.5% (2,009 of 57,018) | — |
-| ECO size | at most 150 cells added or moved | — | 100 added, 0 moved, 13 resized; new flops on existing leaves and chains, clock tree frozen |
-| size | about 49,000 placed cells, 19 SRAMs | 57,037 cells without fill and taps (65,980 at 1.0.1; breakdown in the plan, Measured size) | 57,137 |
-| hold buffers and register output inverters | at most 9,078, half of 1.0's 18,156 | 10,084 (2,244 and 7,840), missed (Status) | — |
-| power, workload at TT | — | 153.5 mW: 27.4 mW of logic, 126.1 mW of SRAMs by their stated figures (156.2 and 30.1 mW at 1.0.1) | 153.6 mW, 27.4 mW of logic |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 96.7% and 95% by B0's own runs |
-| DRC, LVS, equivalence, gate-level bench | clean | pass | pass |
+At 900 MHz, A0 is the layout of run `area_r2` and B0 the ECO made on it,
+both built from commit 4d95ec0 (the ECO's hold margins set in 9d3c0e2,
+which left its layout unchanged); a clean clone of today's tree rebuilds
+both byte for byte (`make rebuild-check`, run `handoff_r7`). Their sign-off
+figures come from run `record_r1`, which wrote `runs/signoff.csv`; the
+release run `release_r6` found every one of them equal. The 1 GHz A0's
+sign-off figures come from run `record_1ghz_r2` and the 1 GHz B0's from run
+`record_b0_1ghz_r2`, each a whole sign-off from a clean clone that wrote its
+rows of `runs/signoff.csv` (the B0 run failed on `equiv` alone, now a listed
+tool item; Status). Per-clock slack (`make clock-slack`), power by
+part (sign-off's instance table), leakage and thresholds by unit (`make
+threshold-report`) and cell counts (`make layout-counts`) of all four come
+from run `figures_r1` (`runs/figures_r1.rst`), on layouts rebuilt byte for
+byte. Figures marked (flow) come from our own reports on the extracted
+wires. Release 1.0.1's figures are in `RELEASE.rst`, and `runs/README.rst`
+holds the table of runs.
+
+| target | specification | 900 MHz A0 | 900 MHz B0 | 1 GHz A0 | 1 GHz B0 |
+|---|---|---|---|---|---|
+| `clk_core` setup, SS, 5% OCV, 35 ps uncertainty | 900 MHz (1.0 GHz for the 1 GHz grade), slack at least 0 | +33.0 ps | +23.6 ps | +33.6 ps | +32.0 ps |
+| `clk_pcie` setup, SS | 1.0 GHz, slack at least 0 | +38.9 ps | +38.9 ps | +47.0 ps | +47.0 ps |
+| hold at FF, 8 ps uncertainty, `clk_core` | slack at least 0; the block keeps 6 ps for flat timing at the top | +8.9 ps functional, +8.1 ps scan | +8.4 ps functional, +9.3 ps scan | +7.5 ps functional (a line-buffer SRAM read address), +8.5 ps scan | +7.5 ps functional, +8.5 ps scan |
+| hold at FF, `clk_pcie` | as above | +7.1 ps functional (an egress FIFO SRAM address), +11.9 ps scan | +7.1 ps, +11.9 ps | +9.5 ps functional, +11.6 ps scan | +9.6 ps, +11.6 ps |
+| scan shift mode | 100 MHz, 2.0 ns port budgets; 32 chains of at most 600 flops | setup +7.65 ns; 32 chains of at most 500 flops shift (`make scan-sim`) | the two new flops on chains 20 and 22 (500 flops each); shift passes (`make b0-eco-checks`) | setup +7.56 ns; 32 chains of at most 500 flops shift at 1.0 ns | the two new flops on chain 23 (501 flops); shift passes |
+| port budgets, drivers and loads | ingress 500/550 ps, egress 450/400 ps, pass-through 450/400 ps | sdc, constrained and exceptions pass | as A0 | as the 900 MHz part, in ps | as A0 |
+| throughput | one combinable write per core cycle | `ingress_accept_pct` 100 | 100 | 100 | 100 |
+| loop slack kept for B0 | at least 30 ps at SS | 65.5 ps (flow) | 64.9 ps (flow) | 71.0 ps (flow) | 70.6 ps (flow) |
+| outline | die's west and east edges 1.4 times north and south; 52% at the start | die 133.38 x 186.84 um (24,921 um2, limit 24,950), ratio 1.4008; core 129.06 x 180.63 um, 52.0% | frozen, the same | the same die, core, pins and SRAMs (`make drop-in`); synthesis at 51.9% of the core | frozen, the same |
+| pin sides and layers | ingress and `rxd_in` west, egress and `rxd_out` east, the rest north; signals M1 to M7 | 2,548 pins on their sides (`make check-floorplan`) | frozen, the same | the same 2,548 pins | frozen, the same |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.32% VDD, 1.21% VSS | 1.32% VDD, 1.21% VSS | 1.37% VDD, 1.26% VSS | 1.37% VDD, 1.26% VSS |
+| clock pin slew at TT | at most 60 ps | 42.6 ps | 42.6 ps | 34.3 ps (flow); sign-off's clocks check passes | 33.9 ps; clock tree frozen |
+| SLVT share | at most 25% of cells | 3.5% (2,009 of 57,018) | 3.5% (2,016 of 57,118) | 3.9% (2,235 of 56,843) | 3.9% (2,242 of 56,945) |
+| ECO size | at most 150 cells added or moved | — | 100 added, 0 moved, 13 resized; new flops on existing leaves and chains, clock tree frozen | — | 105 added, 0 moved, 3 removed; new flops on existing leaves and chains, clock tree frozen |
+| size | about 49,000 placed cells, 19 SRAMs | 57,037 cells without fill and taps (65,980 at 1.0.1; breakdown in the plan, Measured size) | 57,137 | 56,862 | 56,964 |
+| hold buffers and register output inverters | at most 9,078, half of 1.0's 18,156 | 10,084 (2,244 and 7,840), missed (Status) | 10,087 (2,244 and 7,843) | 10,360 (2,268 and 8,092), missed | 10,362 (2,268 and 8,094) |
+| power, workload at TT | — | 153.54 mW: 27.4 mW of logic, 126.1 mW of SRAMs by their stated figures | 153.56 mW, 27.4 mW of logic | 163.31 mW: 29.6 mW of logic, 133.7 mW of SRAMs | 163.33 mW, 29.6 mW of logic |
+| leakage of the logic at TT | — | 52.1 uW, 36.0 uW of it in SLVT cells | 52.2 uW, 36.0 uW SLVT | 47.9 uW, 32.5 uW SLVT | 48.0 uW, 32.6 uW SLVT |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% and 100%; 96.7% and 95% | 100% and 100%; 96.7% and 95% by B0's own runs | pass at 1.0 ns (run `record_1ghz_r2`) | 100% and 100%; 96.7% and 95% |
+| DRC, LVS, equivalence, gate-level bench | clean | pass | pass | pass | DRC, LVS, rtl and gate-level pass; sign-off's `equiv` open (32 registers undecided, a tool item; `make b0-eco-equiv` proves them) |
 
 ## Status
 
-Release 1.2, a 1 GHz grade of A0 and B0 for the same slot, is in progress
-and not released. Done so far: the grade's locked limits, configurations,
-constraints and build folders (`make ... GRADE=1ghz`); its first layout with
-release 1.1's settings, which closes (run `grade_r1`, `runs/grade_r1.rst`);
-the byte-for-byte rebuild of the 900 MHz part (run `rebuild_900`,
-`runs/rebuild_900.rst`, and `make rebuild-check`); and the whole sign-off of
-the 1 GHz A0 from a clean clone, `SIGNOFF PASS estevan_wce_1ghz: 29 passed`
-with its figures recorded (run `record_1ghz_r2`, `runs/record_1ghz_r2.rst`:
-setup +33.6 ps, hold +7.5 ps, 163.31 mW, SLVT 3.9%). Open for 1.2: the
-recorded whole sign-off of the 1 GHz B0, the release-bar run of all four
-configurations from a clean clone of one commit (about 7 h 30 min, since the
-1 GHz timing audits take 3 h 15 min), the hand-off of both grades from a
-clean clone (the last one, `handoff_1ghz_r1`, ran from a working tree with
-uncommitted changes), and the release notes. `make ci` passed from a fresh
-clone of commit 464a383 with an empty HOME (run `ci_r8`: `ci: 8 passed,
-0 failed`, 864 s); the later commits change only run records. Weaknesses found on the way: mutant 12 (the early core
-reset held off) escapes the locked testbench at 1.0 ns and is caught only by
-`make reset-seeds GRADE=1ghz` (`runs/mutants.rst`).
+Release 1.2, a 1 GHz grade of A0 and B0 for the same slot, is built,
+handed off and signed off except for one open item, and is not released:
+its release-bar run has not been made. State by item:
+
+- 1 GHz A0: `SIGNOFF PASS estevan_wce_1ghz: 29 passed` from a clean clone,
+  figures recorded (run `record_1ghz_r2`, `runs/record_1ghz_r2.rst`).
+- 1 GHz B0: every check of its whole sign-off passes but one (run
+  `record_b0_1ghz_r2`, `runs/record_b0_1ghz_r2.rst`): sign-off's `equiv`
+  leaves bits of the order control's pending counts undecided, where the
+  ECO keeps the 1 GHz A0's adder tree and the B0 synthesis maps its own
+  (32 registers undecided after 1 h 56 min). This is listed in `signoff/pending` as a tool item, so B0
+  ends `SIGNOFF OPEN`, not `SIGNOFF PASS`, and a release-bar run of it
+  fails until the item is closed. Our own check stands in: `make
+  b0-eco-equiv GRADE=1ghz` proves the ECO netlist equal to the B0 synthesis
+  and that equal to the B0 RTL, and sees a netlist with one gate changed
+  fail; sign-off's `rtl` check on B0 passes. Its figures are recorded from
+  that run. B0's own checks pass at 1.0 ns (`make b0-eco-checks
+  b0-traces routed-equiv GRADE=1ghz`: `SCAN PASS` through 15,144 flops,
+  `XCHECK PASS`, SLVT 3.9%, 0 of 12 traces differ, `routed-equiv` equal and
+  its bad copy different).
+- Hand-off of both grades and revisions from one clean clone, every port
+  within 0.001 ps of the project's constraints per corner, the two grades'
+  abstracts the same and a moved pin refused, and the 900 MHz part rebuilt
+  byte for byte equal to release 1.1 (run `handoff_r7`,
+  `runs/handoff_r7.rst`).
+- Per-clock slack, power split, thresholds and leakage of all four layouts:
+  run `figures_r1` (`runs/figures_r1.rst`).
+- `make ci` passed from a fresh clone of commit 64b1e4d with an empty HOME
+  (run `ci_r10`: `ci: 8 passed, 0 failed`, 1,065 s).
+- Not run: the release-bar sign-off of all four configurations from a clean
+  clone of one commit. It takes more than a working session of six hours
+  (about 2 h for the 900 MHz part, 3.5 h for the 1 GHz A0 and 2 h for the
+  1 GHz B0 at patience 12), so it is to be made as `make signoff`, `make
+  signoff-a0 GRADE=1ghz` and `make signoff-b0 GRADE=1ghz`, each from a clean
+  clone of the same commit. The 900 MHz part's release-bar run of 1.2 is
+  therefore not made yet; release 1.1's (run `release_r6`) stands for the
+  same layouts.
+- Weaknesses found on the way: mutant 12 (the early core reset held off)
+  escapes the locked testbench at 1.0 ns and is caught only by `make
+  reset-seeds GRADE=1ghz` (`runs/mutants.rst`); hold buffers and register
+  output inverters are 10,360 on the 1 GHz A0 against the target of 9,078
+  (10,084 at 900 MHz).
 
 Release 1.1 (`RELEASE.rst`) is signed off from commit 663839e in run
 `release_r6` (`runs/release_r6.rst`): one `make signoff` from a clean clone
