@@ -96,8 +96,10 @@ its release-bar run has not been made. State by item:
   `runs/handoff_r7.rst`).
 - Per-clock slack, power split, thresholds and leakage of all four layouts:
   run `figures_r1` (`runs/figures_r1.rst`).
-- `make ci` passed from a fresh clone of commit 64b1e4d with an empty HOME
-  (run `ci_r10`: `ci: 8 passed, 0 failed`, 1,065 s).
+- `make ci` passed from fresh clones with an empty HOME of commit 64b1e4d
+  (run `ci_r10`: `ci: 8 passed, 0 failed`, 1,065 s) and of commit 078d38a,
+  which adds the tool item (run `ci_r11`: 8 passed, 0 failed, 1,255 s); the
+  later commits change only documents.
 - Not run: the release-bar sign-off of all four configurations from a clean
   clone of one commit. It takes more than a working session of six hours
   (about 2 h for the 900 MHz part, 3.5 h for the 1 GHz A0 and 2 h for the
