@@ -68,3 +68,14 @@ On the same ECO netlist (run record_b0_1ghz_r1's clone, byte-identical):
 
 B0's own checks did not run inside this ``make`` call, which stopped at the
 sign-off's failure; they ran as listed above.
+
+Layout
+------
+
+.. image:: record_b0_1ghz_r2_routed.png
+
+The routed 1 GHz B0 of this run, drawn by ``make layout-pictures
+GRADE=1ghz REPORT_BASE=build/b0_1ghz/eco`` with ``REPORT_VARS`` set to the
+ECO's ``vars.tcl`` (the PNG carries its generator in its comment). The
+ECO's 105 cells sit beside the configuration registers in the north-west
+and along the write path; the rest is the 1 GHz A0 of run record_1ghz_r2.
