@@ -246,8 +246,8 @@ accepts one packet per ``clk_core`` cycle for as long as it is offered
 combinable writes, back-to-back writes to one line included, provided that
 the drain keeps up (see Throughput). ``ing_ready`` goes to 0 when:
 
-- a write misses, no entry is free, and the oldest entry can't be evicted in
-  that cycle;
+- a write misses, no entry is free, and the close port can't free one in
+  that cycle (see Write combining);
 - a write or a pending write needs a line-buffer slot and none is free;
 - a barrier, empty barrier or partial write arrives for a stream whose pending
   write has not issued yet (in B0 pair mode, for either stream of a pair whose
@@ -269,9 +269,14 @@ address, a stream, an epoch, a 16-bit valid mask, a slot and an age.
 - A combinable write hits an open entry with the same line address, stream
   and the stream's current epoch. Its enabled dwords overwrite the line's,
   and its dword enables are ORed into the valid mask.
-- A combinable write that misses takes a free entry and a free slot. When no
-  entry is free, the oldest entry (the one allocated earliest) is evicted and
-  its entry is reused by the new line.
+- A combinable write that misses takes a free entry and a free slot. A
+  closed line's entry is free for a miss from the cycle in which the close
+  port appends the line, and a miss that finds no free entry appends, in
+  that cycle, the oldest closed line that need not wait for its stream's
+  pending write, and takes its entry.
+- Only when every entry holds an open line does a miss evict the oldest (the
+  one allocated earliest) and reuse its entry. While no entry is free and
+  every closed line waits for its stream's pending write, a miss waits.
 - Two writes to one line of one stream in consecutive cycles merge exactly as
   if they were further apart.
 - A line closes when its mask becomes full (all 16 dwords), when it is

@@ -241,8 +241,9 @@ The core write pipeline has four stages: I0, D, L and W.
 The loop. The address is registered in D with one copy per group of eight
 entries, so the broadcast is a short buffer tree. An entry matches when it is
 open (not closing), and its line address, stream and epoch equal the
-write's. The victim is the oldest valid entry, read from a registered 32 x 32
-age matrix, so it is ready before the compare ends. Hit reduction, allocate
+write's. The victim is the line candidate, or the oldest entry when every
+entry is open, both read from a registered 32 x 32 age matrix and the entry
+states, so it is ready before the compare ends. Hit reduction, allocate
 select and entry write enables are one-hot. The first RTL is simply correct.
 Every later restructuring of the loop keeps the testbench's port trace
 identical cycle for cycle, and its slack is recorded in the run records. We
@@ -278,13 +279,15 @@ to its closed list.
   from the age matrix) is the line candidate. Within a list this appends
   lines in allocation order, whatever their reason for closing, and no
   reason class can starve another.
-- A miss with no free entry needs the victim appended in the same cycle: the
-  victim is the oldest entry, so it is the line candidate if it is closing;
-  if it is open, it is closed by eviction and becomes the candidate. If it is
+- A closing entry is free for a miss in the cycle in which the port appends
+  its line. A miss with no free entry takes the line candidate's entry, and
+  the port appends the candidate in the same cycle. Only when every entry is
+  open is the oldest entry the victim, closed by eviction and appended in its
+  place. If closing entries exist but all are held, or the open victim is
   held, the miss waits.
 - When a ready pending write and a line candidate compete, they alternate:
   the class that lost the previous contest wins. Among pending writes, lists
-  are served round robin. A miss whose eviction loses waits one cycle.
+  are served round robin. A miss that loses the port waits one cycle.
 - In a cycle in which L creates a pending write, the close port appends
   nothing, because the pending write's mask takes the mask SRAM's write port
   in W.
@@ -305,9 +308,10 @@ Timing of the close port, as the model check settled it:
   ready at the earliest in the cycle after its last marked line is appended.
 - An empty barrier also leaves the close port idle in the cycle in which it
   is created.
-- A miss whose eviction loses the contest leaves the victim open and evicts
-  in the next cycle. A miss with no free slot stalls before it evicts, and a
-  miss whose victim is held waits without evicting.
+- A miss that needs the port and loses the contest leaves the table as it
+  is and tries again in the next cycle, so an open victim stays open. A miss
+  with no free slot stalls before it takes an entry, and a miss that finds
+  only held closing entries, or a held open victim, waits without evicting.
 - The contest preference flips only in a cycle in which a ready pending
   write and a line candidate both compete.
 

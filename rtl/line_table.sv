@@ -122,7 +122,7 @@ module line_table #(
   logic [N-1:0] ready_to_append;
   logic [N-1:0] candidate;
   logic         victim_held;
-  logic         victim_open;
+  logic         any_closing;
   logic         candidate_valid;
 
   always_comb begin
@@ -139,25 +139,30 @@ module line_table #(
 
   assign any_free = |free;
   assign victim_held = |(victim & held);
-  assign victim_open = |(victim & open_q);
+  assign any_closing = |closing_q;
   assign candidate_valid = |ready_to_append;
 
   // MISS
-  // With the table full the victim leaves through the close port in the
-  // same cycle, so the miss asks for the port even when the victim is open.
+  // With no free entry a miss takes the entry of the line candidate, which
+  // the close port appends in the same cycle. Only a table of open lines
+  // gives up its oldest, which is then evicted through the port. While
+  // closed lines wait behind a pending write and none can be appended, the
+  // miss waits. Every term but the port comes from registers.
   logic         miss;
+  logic         full_take;
   logic         miss_full;
   logic         evict_select;
   logic [N-1:0] allocate_select;
   logic [N-1:0] append_select;
 
+  assign full_take = candidate_valid | (~any_closing & ~victim_held);
   assign miss = l_valid & l_combinable & ~hit;
-  assign miss_full = miss & ~any_free & slot_valid & ~victim_held;
-  assign allocate = miss & slot_valid & (any_free | (~victim_held & line_port_free));
-  assign write_done = hit | (slot_valid & (any_free | (~victim_held & line_port_free)));
-  assign evict_select = miss_full & victim_open;
+  assign miss_full = miss & ~any_free & slot_valid & full_take;
+  assign allocate = miss & slot_valid & (any_free | (full_take & line_port_free));
+  assign write_done = hit | (slot_valid & (any_free | (full_take & line_port_free)));
+  assign evict_select = miss_full & ~any_closing;
   assign eviction = evict_select & line_port_free;
-  assign allocate_select = any_free ? first_free : victim;
+  assign allocate_select = any_free ? first_free : (candidate_valid ? candidate : victim);
   assign append_select = evict_select ? victim : candidate;
 
   // CLOSE PORT

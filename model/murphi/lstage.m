@@ -361,15 +361,21 @@ begin
         advance := false;
         no_slot := true;
       elsif !exists x: entry_t do start[x].state = E_FREE end then
-        for x: entry_t do
-          if start[x].age = 0 then victim := x; endif;
-        endfor;
-        if held[victim] then
+        if has_line then
+          victim := line_entry;
+          needs_victim := true;
+        elsif exists x: entry_t do start[x].state = E_CLOSING end then
           advance := false;
         else
-          needs_victim := true;
-          evict := start[victim].state = E_OPEN;
-          assert evict | (has_line & line_entry = victim) "closing victim is not the line candidate";
+          for x: entry_t do
+            if start[x].age = 0 then victim := x; endif;
+          endfor;
+          if held[victim] then
+            advance := false;
+          else
+            needs_victim := true;
+            evict := true;
+          endif;
         endif;
       endif;
     endif;

@@ -343,9 +343,10 @@ ruleset e: entry_t do
     close_line(e);
   end;
 
-  -- the oldest entry, only when a miss finds the table full
+  -- the oldest entry, only when a miss finds every entry open
   rule "line close evict"
     entry[e].state = E_OPEN & entry[e].age = 0 & !free_entries() & !held(e)
+    & !exists o: entry_t do entry[o].state = E_CLOSING end
   ==>
   begin
     close_line(e);
