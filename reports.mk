@@ -125,3 +125,18 @@ threshold-report:
 clock-slack:
 	python3 scripts/clock_slack.py --self-test
 	python3 scripts/clock_slack.py $(REPORT_SIGNOFF)
+
+# LOOP SLACK
+# The flow's timing report, loop figures included, on any routed layout and
+# its parasitics (LOOP_DEF, LOOP_SPEF). For B0 give REPORT_BASE=$(B0_BUILD)/eco
+# and LOOP_SPEF=$(B0_BUILD)/eco/final.spef.
+LOOP_DEF  ?= $(REPORT_BASE)/final.def
+LOOP_SPEF ?= $(REPORT_RESULTS)/6_final.spef
+LOOP_VARS ?= $(GRADE_BUILD)/pnr/objects/asap7/$(DESIGN)/base/vars.tcl
+.PHONY: loop-slack
+loop-slack:
+	@mkdir -p $(REPORT_DIR)
+	@CHECK_SDC=constraints/flow$(GRADE_SUFFIX).sdc VARS_TCL=$(LOOP_VARS) CHECK_DEF=$(LOOP_DEF) CHECK_CLOCKS=propagated \
+	  CHECK_SPEF=$(LOOP_SPEF) $(REPORT_TIMER) -no_splash -exit flow/report_timing.tcl > $(REPORT_DIR)/timing.log 2>&1 \
+	  || { tail -5 $(REPORT_DIR)/timing.log; exit 1; }
+	@grep -h "^SLACK\|^LOOP" $(REPORT_DIR)/timing.log

@@ -247,7 +247,11 @@ states, so it is ready before the compare ends. Hit reduction, allocate
 select and entry write enables are one-hot. The first RTL is simply correct.
 Every later restructuring of the loop keeps the testbench's port trace
 identical cycle for cycle, and its slack is recorded in the run records. We
-keep 30 ps of loop slack at the slow corner for B0.
+keep 30 ps of loop slack at the slow corner for B0. The loop slack is the
+worst setup path at SS that starts at a table register or an L-stage
+register of the pipeline (the line address copies, ``l_stream``, ``l_epoch``
+and the rest of L) and ends at one of those registers or at the enable of
+the D or L clock gate.
 
 The D and L data registers (512 data bits, dword and byte enables) are
 clock-gated with the pipeline advance as enable. That enable comes from the

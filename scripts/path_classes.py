@@ -3,7 +3,9 @@
 flow/reports/path_classes.tcl prints.
 
 Classes, by the endpoint's register unless said otherwise:
-  loop           starts and ends in the open-line table (line_table)
+  loop           starts at the open-line table (line_table) or at the pipeline's
+                 L-stage registers (line_copy, l_*), and ends at those registers
+                 or at the enable of the D or L clock gate
   write pipeline the rest of the write path: ingress port, pipeline, configuration
                  registers, table, order control, slot pool, and the ing_* ports
   closed lists   closed_lists
@@ -46,12 +48,16 @@ def unit_of(pin):
     return None
 
 
+LOOP_POINT = re.compile(r"^u_write_path\.(u_line_table\.|u_write_pipeline\.(line_copy|l_))")
+LOOP_GATE = re.compile(r"^u_write_path\.u_write_pipeline\.u_[dl]_gate\..*/ENA$")
+
+
 def classify(start, end):
+    if LOOP_POINT.match(start) and (LOOP_POINT.match(end) or LOOP_GATE.match(end)):
+        return "loop", "line_table"
     if "gate" in end.split(".")[0] and end.endswith("/ENA"):
         return "clock gates", unit_of(end) or end.split("/")[0]
     start_unit, end_unit = unit_of(start), unit_of(end)
-    if start_unit == "line_table" and end_unit == "line_table":
-        return "loop", "line_table"
     unit = end_unit if end_unit is not None else start_unit
     if unit is None or unit not in CLASS_OF_UNIT:
         raise ValueError(f"no class for a path from {start} to {end}")
