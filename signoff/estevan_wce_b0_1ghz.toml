@@ -9,7 +9,7 @@ design = "build/b0_1ghz/design.json"
 # synthesis builds its own, and at patience 6 the solver's hour ended with
 # those 160 registers undecided (run record_b0_1ghz_r1). At patience 12 it
 # ends after about two hours with 32 undecided (run record_b0_1ghz_r2), which
-# stand in signoff/pending; make b0-eco-equiv proves them equal through the
+# stand in tb/pending; make b0-eco-equiv proves them equal through the
 # B0 synthesis.
 patience = 12
 
