@@ -231,8 +231,12 @@ Every transfer on the ingress channel is one packet, classified by
 ``ing_addr[5:0]`` is ignored for writes. The byte enables of a write apply to
 its lowest and highest enabled dword. Where only one dword is enabled, its
 byte enables are ``ing_first_be & ing_last_be``. Dwords between them are
-written whole. A barrier write may carry partial byte enables, and they are
-applied in the same way.
+written whole. Where the dword above the lowest enabled dword is enabled
+too, ``ing_first_be`` must be 4'hF, 4'hE, 4'hC or 4'h8, and where the dword
+below the highest is enabled too, ``ing_last_be`` must be 4'hF, 4'h7, 4'h3
+or 4'h1. Other values are forbidden there, since PCIe allows them in no TLP
+that such a write forms. A barrier write may carry partial byte enables,
+and they are applied in the same way.
 
 Packets are processed in the order they are accepted, configuration packets
 included. A configuration write takes effect for every packet accepted after
@@ -257,8 +261,9 @@ the drain keeps up (see Throughput). ``ing_ready`` goes to 0 when:
 - either domain is in reset, or the core side is waiting for the egress
   FIFOs to be cleared (see Resets).
 
-Because ``ing_ready`` comes from a register, it falls one cycle after the
-cause arises, and the packets accepted in between are held inside the block.
+Each cause other than a reset holds the packet that meets it where packets
+are processed, and at most three more packets are accepted behind that
+packet before ``ing_ready`` falls.
 
 Write combining
 ---------------
@@ -375,12 +380,12 @@ Without back-pressure every packet is processed a fixed number of cycles
 after it is accepted, so a testbench can rely on these cases. A mode write
 accepted right behind a combinable write that leaves its line partly
 filled is refused, because that line is still open. A combinable write
-that fills a whole line of an otherwise empty block holds its slot until the
-header of its TLP has entered the egress FIFO, whatever the credits, so a
-mode write accepted 1 to 7 cycles after it is refused and one accepted 8 or
-more cycles after it is taken. A mode write is taken when every TLP of the
-writes accepted before it has left at the egress and no empty barrier was
-accepted in the two cycles before it.
+that fills a whole line, accepted while no other write is held, holds its
+slot until the header of its TLP has entered the egress FIFO, whatever the
+credits, so a mode write accepted 1 to 7 cycles after it is refused and one
+accepted 8 or more cycles after it is taken. A mode write is taken when
+every TLP of the writes accepted before it has left at the egress and no
+empty barrier was accepted in the two cycles before it.
 
 A core-domain reset clears ``PAIR`` and ``CTRL_REFUSED``, so the block leaves
 that reset with pair mode off. A PCIe-domain reset keeps both, and since its
@@ -585,10 +590,12 @@ pending writes, slots, counters and configuration registers.
 Counting the first rising edge of ``clk_core`` that samples ``rst_core_n``
 low as edge 1, ``ing_ready`` and ``ing_rd_valid`` are 0 from edge 3, one
 edge before the core logic is cleared, and a read response still waiting is
-lost. The PCIe side
-finishes the TLP that it is sending, releases no further TLP, clears the
-read side of its FIFOs and reports this to the core side. Writes still held
-in the FIFOs are lost. The credit counts are kept. ``ing_ready`` rises once
+lost. The PCIe side finishes the TLP that it is sending, releases no
+further TLP, clears the read side of its FIFOs and reports this to the core
+side. Counting the first rising edge of ``clk_pcie`` that samples
+``rst_core_n`` low as edge 1, no TLP starts (``egr_sop``) after edge 4, or
+one edge later when the reset falls close to an edge. Writes still held in
+the FIFOs are lost. The credit counts are kept. ``ing_ready`` rises once
 the core domain has left reset and the FIFOs have been cleared.
 
 ``rst_pcie_n`` alone. The PCIe domain clears its FIFO read side, its output
@@ -598,6 +605,11 @@ a TLP. Because the FIFO contents are lost, the core side drops every
 buffered write (open lines, closed lists, pending writes and the write
 pipeline), keeps its configuration and counters, and holds ``ing_ready`` at
 0 until the FIFOs have been cleared after the PCIe domain has left reset.
+Counting the first rising edge of ``clk_core`` that samples ``rst_pcie_n``
+low as edge 1, ``ing_ready`` and ``ing_rd_valid`` are 0 from edge 4 (one
+edge later when the reset falls close to an edge), and the flush drops every
+packet not processed by edge 5. Without back-pressure, a packet is
+processed three edges after it is accepted.
 The flush empties the write pipeline whole, so a configuration packet still
 in it is dropped too, and a read response that is waiting on
 ``ing_rd_valid`` is withdrawn. Software reissues such an access after a
