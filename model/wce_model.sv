@@ -209,6 +209,7 @@ package wce_model_pkg;
     wce_packet       lag_queue[$];
     int              lag = 12;
     line_state_t     lines[line_key_t];
+    int              open_lines = 24;       // entries of the open-line table
     longint          possible_allocs = 0;
     bit [15:0]       idle_limit = 16'h40;
     bit [2:0]        err_status = 0;
@@ -743,6 +744,17 @@ package wce_model_pkg;
       while (lag_queue.size() > 0) process(lag_queue.pop_front());
     endfunction
 
+    // No line is open once every write has left the block.
+    function void forget_lines();
+      lines.delete();
+    endfunction
+
+    // A miss evicts only while every entry holds an open line. Lines closed idle or by eviction are kept here,
+    // and the lines held are therefore never fewer than those open.
+    function bit may_evict(line_key_t key);
+      return lines.num() - lines.exists(key) >= open_lines;
+    endfunction
+
     function void clear_lines_of(int stream);
       line_key_t keys[$];
       foreach (lines[k]) if (k[62:58] == stream) keys.push_back(k);
@@ -806,7 +818,7 @@ package wce_model_pkg;
       if (p.optional) begin
         line_state_t st;
         merges_high++;
-        evictions_high++;
+        if (may_evict(key)) evictions_high++;
         possible_allocs++;
         st.cert_open = 0;
         st.may_open = 1;
@@ -840,7 +852,7 @@ package wce_model_pkg;
         else if (lines[key].mask_high == 16'hFFFF) lines[key].cert_open = 0;
       end else if (!open_possible) begin
         possible_allocs++;
-        evictions_high++;
+        if (may_evict(key)) evictions_high++;
         if (p.dw_en != 16'hFFFF) begin
           line_state_t st;
           st.cert_open = 1;
@@ -856,7 +868,7 @@ package wce_model_pkg;
         merges_high++;
         merges_unknown++;
         possible_allocs++;
-        evictions_high++;
+        if (may_evict(key)) evictions_high++;
         lines[key].mask_low = p.dw_en;
         lines[key].mask_high = high;
         lines[key].cert_open = (p.dw_en != 16'hFFFF) && (high != 16'hFFFF);
@@ -953,14 +965,14 @@ package wce_model_pkg;
     function void narrow_counts(read_expect_t e, bit [63:0] v);
       longint up = longint'(v) - longint'(e.low);
       longint down = longint'(e.high) - longint'(v);
-      if (e.low == e.high || !(e.offset inside {REG_WRITES_IN, REG_MERGES})) return;
+      if (e.low == e.high || !(e.offset inside {REG_WRITES_IN, REG_MERGES, REG_EVICTIONS})) return;
       if (e.offset == REG_WRITES_IN) begin
         writes_low += up;
         writes_high -= down;
-      end else begin
+      end else if (e.offset == REG_MERGES) begin
         merges_low += up;
         merges_high -= down;
-      end
+      end else evictions_high -= down;
       foreach (read_expect[i])
         if (read_expect[i].offset == e.offset && read_expect[i].low != read_expect[i].high) begin
           read_expect[i].low += up;

@@ -619,7 +619,7 @@ module estevan_wce_tb;
     if (waited >= limit) begin
       model.fail($sformatf("the block did not drain within %0d cycles", limit));
       void'(model.report_missing(8));
-    end
+    end else model.forget_lines();
     model.forget_optional();
     model.prune_history();
     credit_mode = saved;
@@ -1466,6 +1466,9 @@ module estevan_wce_tb;
     review_a();
     review_b();
     review_flood();
+    review_c(8, 0);
+    review_c(32, 0);
+    review_c(8, 1);
   endtask
 
   // partial writes of 31 streams one a cycle do not starve an idle line of the 32nd
@@ -1624,6 +1627,54 @@ module estevan_wce_tb;
     end
     $display("review (b): idle line left %0d core cycles after its write at most", worst);
     if (worst > 2 * limit + 4 + 150) model.fail($sformatf("review (b): an idle line waited %0d cycles behind full lines", worst));
+    drain_all();
+  endtask
+
+  // (c) eight open lines stay open while lines that close at once take the other 16 entries, with a barrier
+  // or partial write every so many packets holding the close port
+  task automatic review_c(int spacing, bit partial);
+    bit [31:0] upper = 32'h5C5E_0000 + 32'(spacing * 2 + partial);
+    longint merges;
+    longint evictions;
+    longint value;
+    int saved_junk = junk_percent;
+    credit_mode = CREDIT_PROMPT;
+    config_write(REG_IDLE_LIMIT, 16'hFFFF);
+    wait_sent();
+    wait_core(20);
+
+    // open lines, oldest in the table
+    for (int i = 0; i < 8; i++) send_write(16 + i, block_line(upper, i, 0), 16'h00FF);
+    wait_sent();
+    wait_core(50);
+    read_now(REG_MERGES, merges);
+    read_now(REG_EVICTIONS, evictions);
+
+    // ing_valid held at 1, each packet taken as soon as ing_ready allows
+    junk_percent = 100;
+    for (int i = 0; i < 800; i++) begin
+      int stream = rng_test.below(16);
+      bit [57:0] line = block_line(rng_test.word(), i / 4, i % 4);
+      while (ingress_queue.size() > 8) @(core_tick);
+      if (i % spacing != spacing - 1) send_write(stream, line, 16'hFFFF);
+      else if (partial) send(write_packet(stream, line, 16'hFFFF, partial_be(), 4'hF));
+      else send(write_packet(stream, line, 16'hFFFF, 4'hF, 4'hF, 1));
+    end
+    wait_sent();
+    junk_percent = saved_junk;
+    wait_core(50);
+    model.expect_next_read = evictions;
+    read_now(REG_EVICTIONS, value);
+    $display("review (c): %0d evictions with a %s write every %0d packets", value - evictions,
+             partial ? "partial" : "barrier", spacing);
+
+    // the rest of each open line, which merges
+    for (int i = 0; i < 8; i++) send_write(16 + i, block_line(upper, i, 0), 16'hFF00);
+    wait_sent();
+    wait_core(30);
+    model.expect_next_read = merges + 8;
+    read_now(REG_MERGES, value);
+    $display("review (c): %0d of 8 open lines merged", value - merges);
     drain_all();
   endtask
 

@@ -47,8 +47,8 @@
      // egress figures
      longint          tlps_seen = 0;         // TLPs seen since the last core reset
      bit              tlps_known = 1;        // TLPS_OUT minus tlps_seen is known
-@@ -211,7 +223,13 @@
-     line_state_t     lines[line_key_t];
+@@ -212,7 +224,13 @@
+     int              open_lines = 24;       // entries of the open-line table
      longint          possible_allocs = 0;
      bit [15:0]       idle_limit = 16'h40;
 -    bit [2:0]        err_status = 0;
@@ -62,7 +62,7 @@
      longint          writes_low = 0;
      longint          writes_high = 0;
      longint          merges_low = 0;
-@@ -258,13 +276,52 @@
+@@ -259,13 +277,52 @@
        p.expect_value = (p.cls == CONFIG_READ) ? expect_next_read : -1;
        if (p.cls == CONFIG_READ) expect_next_read = -1;
        if (p.cls == CONFIG_READ && !drop_window) read_ids.push_back(p.id);
@@ -116,7 +116,7 @@
      function void enqueue_data(wce_packet p);
        line_key_t lkey = {p.stream, p.line()};
        history_entry_t h;
-@@ -285,20 +342,28 @@
+@@ -286,20 +343,28 @@
        h.dw_en = p.dw_en;
        if (!p.optional) history[lkey].push_back(h);
        stream_lines[p.stream][p.line()] = 1;
@@ -151,7 +151,7 @@
          else begin
            for (int i = history[lkey].size() - 1; i >= 0; i--) begin
              history_entry_t h = history[lkey][i];
-@@ -315,11 +380,12 @@
+@@ -316,11 +381,12 @@
          end
          if (threshold >= 0) begin
            closed_before_t c;
@@ -165,7 +165,7 @@
      endfunction
  
      // a candidate for a data value the bench is about to offer
-@@ -423,6 +489,10 @@
+@@ -424,6 +490,10 @@
        if (p.kind == 2'd3 || p.set_empty_write ||
            p.kind == 2'd1 && (offset == REG_IDLE_LIMIT || offset == REG_ERR_STATUS || !listed(offset)))
          fail($sformatf("bench: packet %0d (%s) may be lost to a PCIe reset, and its effect is unknown", p.id, p.cls.name()));
@@ -176,7 +176,7 @@
      endfunction
  
      // marker in the acceptance order for the counter model
-@@ -432,6 +502,7 @@
+@@ -433,6 +503,7 @@
        p.cls = cls;
        p.cycle = cycle;
        lag_queue.push_back(p);
@@ -184,7 +184,7 @@
      endfunction
  
      // TLP CHECK
-@@ -638,14 +709,20 @@
+@@ -639,14 +710,20 @@
  
      function void check_order(wce_packet y, int min_pend, string tag);
        int s = y.stream;
@@ -205,7 +205,7 @@
        for (int i = 0; i < partials[s].size(); i++) begin
          int p = partials[s][i];
          if (p < y.id && pend_dwords.exists(p))
-@@ -655,7 +732,7 @@
+@@ -656,7 +733,7 @@
          for (int i = 0; i < partial_need[y.id].size(); i++) begin
            closed_before_t c = partial_need[y.id][i];
            for (int d = 0; d < 16; d++) begin
@@ -214,7 +214,7 @@
              if (!dword_queue.exists(key)) continue;
              for (int j = 0; j < dword_queue[key].size(); j++) begin
                dword_entry_t e = dword_queue[key][j];
-@@ -669,9 +746,16 @@
+@@ -670,9 +747,16 @@
        end
      endfunction
  
@@ -232,7 +232,7 @@
        while (partials[stream].size() > 0 && partials[stream][0] < low && !pend_dwords.exists(partials[stream][0]))
          void'(partials[stream].pop_front());
      endfunction
-@@ -755,6 +839,8 @@
+@@ -767,6 +851,8 @@
            lines.delete();
            idle_limit = 16'h40;
            err_status = 0;
@@ -241,7 +241,7 @@
            writes_low = 0;
            writes_high = 0;
            merges_low = 0;
-@@ -783,8 +869,11 @@
+@@ -795,8 +881,11 @@
              end
              BARRIER, EMPTY_BARRIER: begin
                if (p.optional) begin
@@ -255,7 +255,7 @@
              end
              EMPTY_WRITE: begin
                if (!err_status[ERR_EMPTY_WRITE] && p.optional)
-@@ -882,7 +971,25 @@
+@@ -894,7 +983,25 @@
            idle_limit = value[15:0];
            idle_change_cycle = p.cycle;
          end
@@ -282,7 +282,7 @@
          default: ;
        endcase
      endfunction
-@@ -894,10 +1001,22 @@
+@@ -906,10 +1013,22 @@
        e.low = 0;
        e.high = 0;
        e.tlp_count = 0;
@@ -307,7 +307,7 @@
          REG_WRITES_IN: begin e.low = writes_low; e.high = writes_high; end
          REG_MERGES: begin e.low = merges_low; e.high = merges_high; end
          REG_EVICTIONS: begin e.low = 0; e.high = evictions_high; end
-@@ -912,11 +1031,26 @@
+@@ -924,11 +1043,26 @@
        if (p.expect_value >= 0) begin
          e.low = p.expect_value;
          e.high = p.expect_value;
@@ -334,7 +334,7 @@
      function void read_returned(bit [63:0] value);
        if (read_ids.size() > 0) processed_up_to(read_ids.pop_front());
        read_got.push_back(value);
-@@ -929,6 +1063,7 @@
+@@ -941,6 +1075,7 @@
          bit [63:0] v = read_got.pop_front();
          reads_checked++;
          last_read_value = v;
@@ -342,7 +342,7 @@
          if (e.tlp_count) begin
            if (v[63:32] != 0) fail($sformatf("TLPS_OUT read %h has upper bits set", v));
            if (e.exact && !e.tlps_known) begin
-@@ -940,6 +1075,9 @@
+@@ -952,6 +1087,9 @@
              fail($sformatf("TLPS_OUT read %0d, but %0d TLPs had left before the read", v, e.tlps_seen + tlps_offset));
            if (v < tlps_last_read) fail($sformatf("TLPS_OUT read %0d after %0d", v, tlps_last_read));
            tlps_last_read = v;
@@ -453,7 +453,7 @@
      credit_mode = CREDIT_PROMPT;
      random_traffic(200);
      combinable_only = 0;
-@@ -1696,6 +1721,443 @@
+@@ -1747,6 +1772,443 @@
      wait_sent();
    endtask
  
@@ -897,7 +897,7 @@
    // MAIN
  
    initial begin : watchdog
-@@ -1711,6 +2173,7 @@
+@@ -1762,6 +2224,7 @@
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
      shared = $test$plusargs("shared");
@@ -905,7 +905,7 @@
      rng_test = new(64'(seed) * 3 + 1);
      rng_core = new(64'(seed) * 5 + 2);
      rng_pcie = new(64'(seed) * 7 + 3);
-@@ -1723,6 +2186,7 @@
+@@ -1774,6 +2237,7 @@
      @(core_tick);
      rst_core_n = 1;
      wait_ready();
@@ -913,7 +913,7 @@
  
      case (test_name)
        "random": test_random();
-@@ -1736,6 +2200,7 @@
+@@ -1787,6 +2251,7 @@
        "review": test_review();
        "workload": test_workload();
        "linklimited": test_linklimited();
