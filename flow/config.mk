@@ -66,6 +66,10 @@ export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 export PRE_CTS_TCL            = flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/post_cts.tcl
+# Setup repair after the tree and at global route keeps this much slack on the
+# loop: the 30 ps that B0 keeps and 15 ps for its ECO, which took 15.5 ps of
+# the 1 GHz A0's loop. Without it the 900 MHz A0 kept 23.5 ps.
+export LOOP_MARGIN_PS         = 45
 # The tree builder trades skew for slack unless bounded, and the port
 # registers must stay within 30 ps of the mean arrival.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
@@ -80,6 +84,7 @@ export PLACED_HOLD_MARGIN     = 10
 # Sign-off read hold up to 3.3 ps below our extraction, so the routed repair
 # keeps 10 ps to leave at least 6 ps for the top's flat reading.
 export PRE_GLOBAL_ROUTE_TCL  = flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/global_route_end.tcl
 export POST_DETAIL_ROUTE_TCL = flow/route_hold.tcl
 export ROUTED_HOLD_MARGIN    = 10
 

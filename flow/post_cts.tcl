@@ -87,6 +87,8 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] loop_margin.tcl]
+loop_margin_set
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
