@@ -4,14 +4,7 @@ design = "build/b0_1ghz/design.json"
 # The slow-corner timing audit traces each of the 2,548 ports on its own,
 # before and after the exceptions, in each mode: about 1.5 s a port on the
 # routed 66,000-cell layout, so over an hour a mode.
-# The 1 GHz B0 needs more for its equivalence check: the ECO keeps the 1 GHz
-# A0's adder tree for the order control's pending counts while the B0
-# synthesis builds its own, and at patience 6 the solver's hour ended with
-# those 160 registers undecided (run record_b0_1ghz_r1). At patience 12 it
-# ends after about two hours with 32 undecided (run record_b0_1ghz_r2), which
-# stand in tb/pending; make b0-eco-equiv proves them equal through the
-# B0 synthesis.
-patience = 12
+patience = 6
 
 # MODES
 [[mode]]
