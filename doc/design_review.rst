@@ -151,13 +151,13 @@ These cases were raised against the plan for the 1 GHz grade.
    * - G1
      - An RTL or flow change made for 1 GHz rebuilds the released 900 MHz part differently.
      - serious
-     - The 900 MHz configurations keep release 1.1's RTL, constraints and settings. A grade's settings live in its own file, and a 1 GHz RTL change would be a patch on a copy.
-     - ``make rebuild-check`` (part of ``make signoff``) against release 1.1's hashes; runs rebuild_900 and handoff_r7
+     - Both grades build from one RTL and one set of layout settings, and a grade's own settings live in its own file. A change to the shared sources is laid out, given its B0 ECO and signed off at both grades, as the line table's miss rule and the loop margin were.
+     - ``make rebuild-check`` held the 900 MHz part to release 1.1's hashes up to commit 95ee0c2 (runs rebuild_900 and handoff_r7); runs mend_r1 and mend_r2 at both grades
    * - G2
      - B0 fails at 1 GHz once A0 is routed, and the routed A0 can't be given back.
      - serious
      - A0 keeps 30 ps of loop slack and free sites and leaf fanout around the units that B0 touches, and the scripted ECO runs on each candidate A0 before it is taken.
-     - run grade_r1 (ECO on the candidate: 105 cells added, none moved, loop 70.6 ps); run record_b0_1ghz_r2 (whole sign-off of the 1 GHz B0: all but equiv pass, which is a listed tool item)
+     - the flow's loop margin of 45 ps; run mend_r2 (ECO on the 1 GHz A0: 108 cells added, 1 moved, loop 53.5 ps; at 900 MHz 111 added, none moved, loop 51.4 ps)
    * - G3
      - The 1 GHz synthesis grows past 52% of the same core, so the floorplan check can't pass.
      - moderate

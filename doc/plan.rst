@@ -10,8 +10,8 @@ against posted credits. A 576-bit receive DMA bus crosses the block through
 two flop stages on ``clk_pcie``. The chip has two copies, one per host port.
 
 The block is hardened flat on ASAP7 with 19 SRAMs (``fakeregfile_64x64``).
-It was planned at about 49,000 placed cells and measures 57,037 (run
-area_r2, see Measured size). The ports, registers and outcomes are in the
+It was planned at about 49,000 placed cells and measures 57,878 (run
+mend_r2, see Measured size). The ports, registers and outcomes are in the
 interface specification (Estevan-WCE interface specification). This plan is
 the specification of the structure, clocking and floorplan behind them.
 
@@ -97,55 +97,44 @@ within 24 to 48 and the outline. At 32 it gave 51,621 cells (16,098
 registers), which placed as about 59,000 cells without taps, well over the
 49,000 planned. The QN-only scan flops alone add an inverter to most of the
 16,000 registers. We therefore set ``OPEN_LINES`` to 24, the value nearest
-to the plan, which synthesizes to 46,783 cells. Only the combining window
-moves with it.
+to the plan, which synthesized to 46,783 cells then (47,097 now). Only the
+combining window moves with it.
 
 Measured size
 ~~~~~~~~~~~~~
 
-The routed block of run area_r2 holds 57,037 cells without fill and taps,
-against 65,980 at release 1.0.1 (run layout_r8). Synthesis gives 46,764
-cells. Placement adds the port buffers, the ``scan_en`` tree and repair, and
-the clock trees and hold repair add the rest. Hold is repaired with the kit's
-HB delay cells to 10 ps at the fast corner (Clock tree and scan).
+The routed 900 MHz A0 of run mend_r2 holds 57,878 cells without fill and
+taps. Synthesis gives 47,097 cells. Placement adds the port buffers, the
+``scan_en`` tree and repair, and the clock trees and hold repair add the
+rest. Hold is repaired with the kit's HB delay cells to 10 ps at the fast
+corner (Clock tree and scan).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 30
 
    * - class
-     - layout_r8
-     - area_r2
+     - cells
    * - registers (SDFH scan flops)
      - 15,142
-     - 15,142
    * - inverters on register outputs (SDFH has only QN)
-     - 7,144
-     - 7,840
+     - 7,937
    * - hold buffers on scan paths
-     - 3,719
-     - 74
+     - 98
    * - hold buffers on functional paths
-     - 7,293
-     - 2,170
+     - 2,095
    * - clock tree buffers and inverters (38 of them for SRAM clock pins)
-     - 793
-     - 793
+     - 1,001
    * - clock gates
      - 66
-     - 66
    * - ``scan_en`` tree buffers and inverters
-     - 867
-     - 792
+     - 932
    * - SRAMs
      - 19
-     - 19
    * - port buffers, other logic and repair
-     - 30,937
-     - 30,141
+     - 30,588
    * - total
-     - 65,980
-     - 57,037
+     - 57,878
 
 The register output inverters remain. Sign-off's equivalence checks pair
 registers by their stored value, so no register may store the complement of
@@ -216,9 +205,12 @@ Sustained rate with both clocks at 1 GHz:
   16, 32 and 64-byte writes fills about half a line per write, so the drain
   runs at about half its rate there.
 
-The 1 GHz grade closes with the 900 MHz settings (run grade_r1), with
-71.0 ps of loop slack at SS against the 30 ps kept for B0; the B0 ECO on it
-leaves 70.6 ps (runs record_b0_1ghz_r1 and r2).
+The 1 GHz grade closes with the 900 MHz settings (runs grade_r1 and
+mend_r2), with 61.0 ps of loop slack at SS against the 30 ps kept for B0;
+the B0 ECO on it leaves 53.5 ps. Setup repair holds the loop to 45 ps of
+slack at both grades: the 30 ps kept for B0 and 15 ps for the ECO, which took
+15.5 ps of the 1 GHz loop when the repair had no such margin (run mend_r1).
+Without it the 900 MHz A0 kept 23.5 ps.
 
 Write path
 ----------
@@ -423,7 +415,7 @@ east.
   north-west, away from the ``rxd_`` band. The placer puts its entries
   between the line-buffer and FIFO columns and east of them, with the write
   pipeline in the north-west (run area_r2, the README's picture); the loop
-  still closes with 65.5 ps at SS.
+  closes with 67.4 ps at SS (run mend_r2).
 - Ingress pins and ``rxd_in`` are on the west edge, egress, credits and
   ``rxd_out`` on the east edge, in two bands: the ingress or egress band to
   the north, ``rxd_`` to the south, on M4 and M6. Clocks, resets and scan are
