@@ -11,7 +11,10 @@ set summary [open $::env(ECO_SUMMARY) a]
 # PATHS THROUGH NEW CELLS
 # With the parasitics of the routed ECO, every path that runs through a new
 # cell or through an old net that new logic taps, and misses the margin, may
-# have the cells of the old layout on it sized, and those nets buffered.
+# have the cells of the old layout on it sized, and those nets buffered. A
+# hold path that ends at a new register may also have the net into that pin
+# buffered, since no other net on such a path, a scan hop from an old
+# register for one, may be free.
 proc read_names {path} {
     set found [dict create]
     set file [open $path]
@@ -24,7 +27,7 @@ proc read_names {path} {
 set new_cells [read_names $::env(ECO_NEW_CELLS)]
 set tapped [read_names $::env(ECO_TAPPED)]
 
-proc failing_paths {delay margin} {
+proc failing_paths {delay margin {free_endpoint_net 0}} {
     set cells [dict create]
     set nets [dict create]
     set paths 0
@@ -45,6 +48,12 @@ proc failing_paths {delay margin} {
             if {![[$inst getMaster] isSequential]} { lappend path_cells $inst }
         }
         if {!$through} continue
+        if {$free_endpoint_net} {
+            set endpoint [sta::sta_to_db_pin [get_property $path endpoint]]
+            if {$endpoint ne "NULL" && [dict exists $::new_cells [[$endpoint getInst] getName]] && [$endpoint getNet] ne "NULL"} {
+                lappend path_nets [[$endpoint getNet] getName]
+            }
+        }
         incr paths
         foreach inst $path_cells { dict set cells [$inst getName] 1 }
         foreach name $path_nets { dict set nets $name 1 }
@@ -53,7 +62,7 @@ proc failing_paths {delay margin} {
 }
 
 lassign [failing_paths max $::env(ECO_SETUP_MARGIN)] setup_paths setup_cells setup_nets
-lassign [failing_paths min $::env(ROUTED_HOLD_MARGIN)] hold_paths hold_cells hold_nets
+lassign [failing_paths min $::env(ROUTED_HOLD_MARGIN) 1] hold_paths hold_cells hold_nets
 note "timing round: $setup_paths setup paths under $::env(ECO_SETUP_MARGIN) ps and $hold_paths hold paths under $::env(ROUTED_HOLD_MARGIN) ps run through new logic"
 if {!$setup_paths && !$hold_paths} {
     close $summary
