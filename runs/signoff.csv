@@ -3,69 +3,69 @@ estevan_wce,bench_cycles,7651
 estevan_wce,bench_ingress_accept_pct,100
 estevan_wce,bench_workload_end_ns,6721
 estevan_wce,bench_workload_start_ns,3944
-estevan_wce,cell_area_um2,9793.28
+estevan_wce,cell_area_um2,9791.62
 estevan_wce,core_area_um2,23312.1
 estevan_wce,die_area_um2,24920.7
 estevan_wce,excepted_endpoints,124
 estevan_wce,exceptions,8
-estevan_wce,hold_slack_ns,0.00711
+estevan_wce,hold_slack_ns,0.007497
 estevan_wce,max_delays_ns,1
 estevan_wce,period_ns,1.111
-estevan_wce,power_mw,153.54
-estevan_wce,setup_slack_ns,0.03297
-estevan_wce,synth_cells,46764
+estevan_wce,power_mw,153.616
+estevan_wce,setup_slack_ns,0.025104
+estevan_wce,synth_cells,47208
 estevan_wce,timed_endpoints,67070
-estevan_wce,wire_length_um,632097
+estevan_wce,wire_length_um,651683
 estevan_wce_1ghz,bench_cycles,7661
 estevan_wce_1ghz,bench_ingress_accept_pct,100
 estevan_wce_1ghz,bench_workload_end_ns,6053
 estevan_wce_1ghz,bench_workload_start_ns,3553
-estevan_wce_1ghz,cell_area_um2,9737.54
+estevan_wce_1ghz,cell_area_um2,9739.19
 estevan_wce_1ghz,core_area_um2,23312.1
 estevan_wce_1ghz,die_area_um2,24920.7
 estevan_wce_1ghz,excepted_endpoints,124
 estevan_wce_1ghz,exceptions,8
-estevan_wce_1ghz,hold_slack_ns,0.007513
+estevan_wce_1ghz,hold_slack_ns,0.007579
 estevan_wce_1ghz,max_delays_ns,1
 estevan_wce_1ghz,period_ns,1
-estevan_wce_1ghz,power_mw,163.308
-estevan_wce_1ghz,setup_slack_ns,0.033608
-estevan_wce_1ghz,synth_cells,46867
+estevan_wce_1ghz,power_mw,163.171
+estevan_wce_1ghz,setup_slack_ns,0.030615
+estevan_wce_1ghz,synth_cells,47103
 estevan_wce_1ghz,timed_endpoints,67070
-estevan_wce_1ghz,wire_length_um,606713
+estevan_wce_1ghz,wire_length_um,611027
 estevan_wce_b0,bench_cycles,7651
 estevan_wce_b0,bench_ingress_accept_pct,100
 estevan_wce_b0,bench_workload_end_ns,6721
 estevan_wce_b0,bench_workload_start_ns,3944
-estevan_wce_b0,cell_area_um2,9803.52
+estevan_wce_b0,cell_area_um2,9802.88
 estevan_wce_b0,core_area_um2,23312.1
 estevan_wce_b0,die_area_um2,24920.7
-estevan_wce_b0,eco_cells_added_and_moved,100
+estevan_wce_b0,eco_cells_added_and_moved,113
 estevan_wce_b0,excepted_endpoints,124
 estevan_wce_b0,exceptions,8
-estevan_wce_b0,hold_slack_ns,0.007077
+estevan_wce_b0,hold_slack_ns,0.008705
 estevan_wce_b0,max_delays_ns,1
 estevan_wce_b0,period_ns,1.111
-estevan_wce_b0,power_mw,153.56
-estevan_wce_b0,setup_slack_ns,0.023552
-estevan_wce_b0,synth_cells,47019
+estevan_wce_b0,power_mw,153.638
+estevan_wce_b0,setup_slack_ns,0.025106
+estevan_wce_b0,synth_cells,47375
 estevan_wce_b0,timed_endpoints,67078
-estevan_wce_b0,wire_length_um,634482
+estevan_wce_b0,wire_length_um,654408
 estevan_wce_b0_1ghz,bench_cycles,7661
 estevan_wce_b0_1ghz,bench_ingress_accept_pct,100
 estevan_wce_b0_1ghz,bench_workload_end_ns,6053
 estevan_wce_b0_1ghz,bench_workload_start_ns,3553
-estevan_wce_b0_1ghz,cell_area_um2,9748.13
+estevan_wce_b0_1ghz,cell_area_um2,9750.21
 estevan_wce_b0_1ghz,core_area_um2,23312.1
 estevan_wce_b0_1ghz,die_area_um2,24920.7
-estevan_wce_b0_1ghz,eco_cells_added_and_moved,105
+estevan_wce_b0_1ghz,eco_cells_added_and_moved,109
 estevan_wce_b0_1ghz,excepted_endpoints,124
 estevan_wce_b0_1ghz,exceptions,8
-estevan_wce_b0_1ghz,hold_slack_ns,0.007457
+estevan_wce_b0_1ghz,hold_slack_ns,0.008031
 estevan_wce_b0_1ghz,max_delays_ns,1
 estevan_wce_b0_1ghz,period_ns,1
-estevan_wce_b0_1ghz,power_mw,163.331
-estevan_wce_b0_1ghz,setup_slack_ns,0.032008
-estevan_wce_b0_1ghz,synth_cells,46978
+estevan_wce_b0_1ghz,power_mw,163.191
+estevan_wce_b0_1ghz,setup_slack_ns,0.030227
+estevan_wce_b0_1ghz,synth_cells,47401
 estevan_wce_b0_1ghz,timed_endpoints,67078
-estevan_wce_b0_1ghz,wire_length_um,608960
+estevan_wce_b0_1ghz,wire_length_um,613264
