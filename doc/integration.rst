@@ -199,8 +199,9 @@ Both revisions ship. B0 is A0 with pair mode (interface specification, Pair
 mode), made as an ECO on the routed A0 layout, so the outline, pins, pin
 order, abstract and clock tree are the same and the chip takes either
 revision's folder without a change to its floorplan or routing. The figures
-below are those of release 1.1 (sign-off run release_r6, cell counts and
-loop slack from our reports on the same layouts, run area_r2).
+below are those of the 900 MHz layouts, A0 from commit 609ab89 and its B0
+ECO from commit 077bf8a (sign-off run record_r3, cell counts and loop slack
+from our reports on the same layouts in that run).
 
 .. list-table::
    :header-rows: 1
@@ -220,17 +221,17 @@ loop slack from our reports on the same layouts, run area_r2).
      - the same port traces as A0, cycle for cycle, in all twelve testbench
        runs; a mode write while a slot is in use sets ``CTRL_REFUSED``
    * - cells without fill and taps
-     - 57,037
-     - 57,137 (100 added, none moved)
+     - 57,878
+     - 57,990 (113 added, 1 removed, none moved)
    * - setup at SS, hold at FF (sign-off)
-     - +33.0 ps, +7.1 ps
-     - +23.6 ps, +7.1 ps
+     - +25.1 ps, +7.5 ps
+     - +25.1 ps, +8.7 ps
    * - loop slack at SS (our report)
-     - 65.5 ps
-     - 64.9 ps
-   * - power on the workload, TT
-     - 153.5 mW
-     - 153.6 mW
+     - 67.4 ps
+     - 51.4 ps
+   * - power on the workload, TT (estimate, with the SRAMs' stated 1.5 mW each)
+     - 153.62 mW
+     - 153.64 mW
 
 Software that never writes ``CTRL``, or writes it with any of bits 15:1 set,
 sees A0's behaviour on either revision. To choose a revision, the chip takes
@@ -282,8 +283,10 @@ M9 pins, from straps that line up with them.
 
 Static IR drop is budgeted at 3% of the 0.7 V supply per rail, with 1.5 mW
 per SRAM, from the chip's bumps to the cells. In sign-off, fed at its M9 pins
-as ideal supplies, the block itself drops as follows (run layout_full_r9,
-A0 at 156 mW on the workload; B0 gives the same figures in run b0_r1_part):
+as ideal supplies, the 900 MHz block drops as follows (run record_r3, A0 at
+153.62 mW on the workload and B0 at 153.64 mW, with the same figures). The
+1 GHz grade drops 1.37% on VDD and 1.26% on VSS at 163.17 mW (run
+record_1ghz_r3).
 
 .. list-table::
    :header-rows: 1
@@ -292,10 +295,10 @@ A0 at 156 mW on the workload; B0 gives the same figures in run b0_r1_part):
      - worst drop in the block
      - left for the chip's grid
    * - VDD
-     - 9.2 mV (1.32%)
+     - 9.23 mV (1.32%)
      - 1.68% (11.8 mV)
    * - VSS
-     - 8.5 mV (1.21%)
+     - 8.46 mV (1.21%)
      - 1.79% (12.5 mV)
 
 The SRAMs' power is the 1.5 mW each that the specification gives, so these
@@ -304,13 +307,23 @@ figures are estimates.
 Timing at the top
 -----------------
 
-- Each view was written with its own corner alone. In run layout_r3 the
-  fast view's clock-to-output for ``egr_valid`` is 207 to 342 ps over its
-  slew range, against 386 to 694 ps in the slow view.
+- Each view was written with its own corner alone, so the fast view's
+  clock-to-output times are the fast corner's own.
 - Hold inside the block keeps at least 6 ps at FF on every path, for the 4
   to 6 ps that a flat run at the top reads worse than the block alone. In
-  sign-off of A0 (run layout_full_r9) the worst hold is +10.3 ps on a
-  functional path (``ing_valid`` into ``i0_valid``, ``clk_core``), +11.7 ps
-  on a scan path (``scan_in[22]`` into an SI pin) and +14.7 ps on
-  ``clk_pcie``; B0 reads +11.7 ps. A flat run at the top should still be
-  checked against this margin rather than assume it.
+  sign-off of the 900 MHz layouts (run record_r3) the worst hold of A0 is
+  +7.5 ps on a scan path (``scan_in[18]`` into the SI pin of
+  ``l_data[173]``, ``clk_core``), +13.1 ps on a functional ``clk_core``
+  path (``ing_data[501]`` into ``i0_packet[531]``) and +10.4 ps (estimate)
+  on ``clk_pcie``, at the read address of an egress FIFO SRAM. B0 reads
+  +8.7 ps on the same scan path, +12.8 ps on a functional ``clk_core`` path
+  and +10.5 ps (estimate) at the same SRAM pin. The 1 GHz A0 reads +7.6 ps
+  on a functional ``clk_core`` path (``ing_valid`` into ``ing_ready``),
+  +9.4 ps on a scan path and +8.1 ps on ``clk_pcie`` (``egr_cr_pd[2]`` into
+  ``credit_data_in[2]``), and its B0 +9.0, +9.4 and +8.0 ps (run
+  record_1ghz_r3). A flat run at the top should still be checked against
+  this margin rather than assume it.
+- A figure marked (estimate) has its worst path at an SRAM pin. The SRAM's
+  only timing view is typical (tt_1.0_25.0), with a constant 50 ps setup
+  and hold, and sign-off reads it at SS and FF with twice the cells'
+  derate, so the margin at those pins rests on that view.
