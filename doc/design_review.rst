@@ -157,7 +157,7 @@ These cases were raised against the plan for the 1 GHz grade.
      - B0 fails at 1 GHz once A0 is routed, and the routed A0 can't be given back.
      - serious
      - A0 keeps 30 ps of loop slack and free sites and leaf fanout around the units that B0 touches, and the scripted ECO runs on each candidate A0 before it is taken.
-     - the flow's loop margin of 45 ps; run mend_r2 (ECO on the 1 GHz A0: 108 cells added, 1 moved, loop 53.5 ps; at 900 MHz 111 added, none moved, loop 51.4 ps)
+     - the flow's loop margin of 45 ps; run mend_r2 (ECO on the 1 GHz A0: 108 cells added, 1 moved, loop 53.5 ps; at 900 MHz 113 added, none moved, loop 51.4 ps, run record_r3)
    * - G3
      - The 1 GHz synthesis grows past 52% of the same core, so the floorplan check can't pass.
      - moderate

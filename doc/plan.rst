@@ -414,8 +414,8 @@ east.
 - ``line_table`` was planned next to the ingress address pins in the
   north-west, away from the ``rxd_`` band. The placer puts its entries
   between the line-buffer and FIFO columns and east of them, with the write
-  pipeline in the north-west (run area_r2, the README's picture); the loop
-  closes with 67.4 ps at SS (run mend_r2).
+  pipeline in the north-west (run record_r3, the README's picture); the
+  loop closes with 67.4 ps at SS (runs mend_r2 and record_r3).
 - Ingress pins and ``rxd_in`` are on the west edge, egress, credits and
   ``rxd_out`` on the east edge, in two bands: the ingress or egress band to
   the north, ``rxd_`` to the south, on M4 and M6. Clocks, resets and scan are

@@ -121,6 +121,60 @@ the detailed placer after repair at global route.
      - 0
      - 61.8%
      - record_r1 (clean clone, no release bars): SIGNOFF PASS, recorded; release_r6 (release 1.1, clean clone): SIGNOFF PASS
+   * - ``mend_r1``, 900 MHz A0
+     - views, the open-line table's new miss rule (commit fa83580)
+     - +18.1
+     - 0
+     - +5.1
+     - not kept
+     - not kept
+     - not kept
+     - not signed off: loop slack 23.5 ps, under the 30 ps kept for B0
+   * - ``mend_r1``, 1 GHz A0
+     - views, the same sources
+     - +36.0
+     - 0
+     - +5.0
+     - not kept
+     - not kept
+     - not kept
+     - not signed off: loop 65.7 ps, the ECO on it 50.2 ps
+   * - ``mend_r2`` and ``record_r3``, 900 MHz A0
+     - views, loop margin of 45 ps in setup repair (commit 609ab89)
+     - +15.5
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 61.8%
+     - record_r3 (clean clone, figure checks): all pass, recorded; release_r7 (clean clone, release bars): SIGNOFF PASS
+   * - ``record_r3``, 900 MHz B0
+     - ECO of commit 077bf8a on that A0, GDS
+     - +15.6
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 61.8%
+     - record_r3: all figure checks pass, recorded; release_r7: SIGNOFF PASS
+   * - ``mend_r2`` and ``record_1ghz_r3``, 1 GHz A0
+     - views (commit 609ab89)
+     - +21.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 61.5%
+     - record_1ghz_r3 (clean clone, figure checks): all pass, recorded; audit_1ghz_r1 and checks_1ghz_r1: every other check passes (partial calls)
+   * - ``mend_r2`` and ``record_1ghz_r3``, 1 GHz B0
+     - ECO on that A0, GDS (the same with commit 077bf8a)
+     - +13.0
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 61.5%
+     - record_1ghz_r3: all figure checks pass, recorded; audit_1ghz_r1 and checks_1ghz_r1: every other check passes (partial calls)
 
 Stage times and memory
 ----------------------
@@ -261,3 +315,19 @@ Other records
 - ``record_b0_1ghz_r2.rst``: the whole sign-off of the 1 GHz B0 at patience
   12, which wrote its rows of ``signoff.csv``: every check passes but
   ``equiv``, left open as a tool item, and what stands in for it.
+- ``mend_r1.rst``: the loop slack before and after the open-line table's
+  miss rule at both grades, measured from the L-stage registers too (runs
+  loop_r1, mend_r1 and mend_r2), and the flow's loop margin.
+- ``record_r3.rst``: the figure checks of the four layouts from clean
+  clones, which wrote ``signoff.csv`` (record_r3 and record_1ghz_r3), and the
+  B0 ECO's hold cells at the new ``pair_mode`` register.
+- ``release_r7.rst``: ``make signoff`` of the 900 MHz part from a clean
+  clone of commit 172d569, both revisions in one call, with the release
+  bars.
+- ``handoff_r8.rst``: the hand-off folders of the four new layouts
+  (handoff_r8 and handoff_1ghz_r3) and the drop-in comparison.
+- ``part_1ghz.rst``: the timing audits and the other checks of the 1 GHz
+  layouts as partial calls (audit_1ghz_r1, checks_1ghz_r1), and their own
+  checks.
+- ci_r13: ``make ci`` (``.ci/run``) from a clean clone of commit 0e25900
+  with an empty HOME: ``ci: 8 passed, 0 failed`` in 8 min 16 s.
