@@ -70,3 +70,28 @@ Notes from the reports
   typical only.
 - ``power`` and ``ir``: the SRAMs' power is their stated figure, so both
   are estimates.
+
+Run release_1ghz_r1: the 1 GHz A0 with the release bars
+--------------------------------------------------------
+
+After release_r7 ended, with nothing else running, the same commit 172d569
+was cloned into another empty folder, with an empty HOME and the locked
+limits beside it, and ``make signoff-a0 GRADE=1ghz`` was called: every
+stage of the 1 GHz A0 to GDS, its whole sign-off with the release bars and
+its own checks. It ran from 16:12:55 to 17:40:50 UTC (1 h 27 min 55 s) and
+exited 0; its ``final.def`` equals record_1ghz_r3's byte for byte::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  coverage     3 of 3 items passed, 95 s
+    PASS  equiv        6 of 6 items passed, 135 s
+    PASS  drc          3 of 3 items passed, 529 s
+    PASS  mutants      2 of 2 items passed, 534 s       (28 of 30 and 20 of 20; survivors 12 and 19)
+    PASS  rtl          7 of 7 items passed, 666 s
+    PASS  sdc          21 of 21 items passed, 4936 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS estevan_wce_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Then ``SCAN PASS``, ``XCHECK PASS`` at 1.0 ns and ``PASS floorplan: 0
+checks failed``. The 1 GHz B0's release-bar run (``make signoff-b0
+GRADE=1ghz``) was not made: after this one there was not time for it
+before the end of the working session.

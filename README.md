@@ -104,9 +104,12 @@ item:
   passed, in three partial calls for each: the figure checks, recorded (run
   `record_1ghz_r3`), the timing audits (run `audit_1ghz_r1`) and the rest
   (run `checks_1ghz_r1`, `runs/part_1ghz.rst`). A partial call signs nothing
-  off. Their whole sign-off with the release bars (`make signoff-a0
-  GRADE=1ghz` and `make signoff-b0 GRADE=1ghz`, each from a clean clone of
-  the release commit) has not been made. Scan shift, the X check at 1.0 ns, the floorplan check and
+  off. The 1 GHz A0 then passed its whole sign-off with the release bars,
+  `make signoff-a0 GRADE=1ghz` from a clean clone of commit 172d569 (run
+  `release_1ghz_r1`, `runs/release_r7.rst`, 1 h 28 min): `SIGNOFF PASS
+  estevan_wce_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt,
+  levels`. The 1 GHz B0's (`make signoff-b0 GRADE=1ghz`) has not been made.
+  Scan shift, the X check at 1.0 ns, the floorplan check and
   B0's ECO checks passed inside the record run, and `make b0-traces`
   (0 of 12 runs differ), `routed-equiv` and `b0-eco-equiv` (each equal, each
   bad copy different) with `GRADE=1ghz` in its clone.
