@@ -151,3 +151,9 @@ Layout
 
 The routed 900 MHz A0 (``make layout-pictures``), and its tree database's
 congestion map, ``record_r3_congestion.png``.
+
+.. image:: record_1ghz_r3_routed.png
+
+The routed 1 GHz A0 of run record_1ghz_r3, which run release_1ghz_r1
+rebuilt byte for byte, and its congestion map,
+``record_1ghz_r3_congestion.png``.
