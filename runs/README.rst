@@ -330,5 +330,6 @@ Other records
 - ``part_1ghz.rst``: the timing audits and the other checks of the 1 GHz
   layouts as partial calls (audit_1ghz_r1, checks_1ghz_r1), and their own
   checks.
-- ci_r13: ``make ci`` (``.ci/run``) from a clean clone of commit 0e25900
-  with an empty HOME: ``ci: 8 passed, 0 failed`` in 8 min 16 s.
+- ci_r13 and ci_r14: ``make ci`` (``.ci/run``) from clean clones of commits
+  0e25900 and 816deaa with an empty HOME: ``ci: 8 passed, 0 failed`` in
+  8 min 16 s and 10 min 3 s.
