@@ -174,7 +174,7 @@ the detailed placer after repair at global route.
      - 0
      - 0
      - 61.5%
-     - record_1ghz_r3: all figure checks pass, recorded; audit_1ghz_r1 and checks_1ghz_r1: every other check passes (partial calls)
+     - record_1ghz_r3: all figure checks pass, recorded; audit_1ghz_r1 and checks_1ghz_r1: every other check passes (partial calls); release_b0_1ghz_r1 (clean clone, release bars): SIGNOFF PASS
 
 Stage times and memory
 ----------------------
@@ -323,8 +323,8 @@ Other records
   B0 ECO's hold cells at the new ``pair_mode`` register.
 - ``release_r7.rst``: ``make signoff`` of the 900 MHz part from a clean
   clone of commit 172d569, both revisions in one call, with the release
-  bars, and ``make signoff-a0 GRADE=1ghz`` of the same commit
-  (release_1ghz_r1).
+  bars, and ``make signoff-a0 GRADE=1ghz`` and ``make signoff-b0
+  GRADE=1ghz`` of the same commit (release_1ghz_r1 and release_b0_1ghz_r1).
 - ``handoff_r8.rst``: the hand-off folders of the four new layouts
   (handoff_r8 and handoff_1ghz_r3) and the drop-in comparison.
 - ``part_1ghz.rst``: the timing audits and the other checks of the 1 GHz

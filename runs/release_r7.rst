@@ -92,6 +92,42 @@ exited 0; its ``final.def`` equals record_1ghz_r3's byte for byte::
     SIGNOFF PASS estevan_wce_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Then ``SCAN PASS``, ``XCHECK PASS`` at 1.0 ns and ``PASS floorplan: 0
-checks failed``. The 1 GHz B0's release-bar run (``make signoff-b0
-GRADE=1ghz``) was not made: after this one there was not time for it
-before the end of the working session.
+checks failed``. The 1 GHz B0's release-bar run followed later, as run
+release_b0_1ghz_r1.
+
+Run release_b0_1ghz_r1: the 1 GHz B0 with the release bars
+------------------------------------------------------------
+
+On a new machine (15 cores, 47 GB), with nothing else running, the same
+commit 172d569 was cloned into an empty folder, with an empty HOME, an
+empty build folder and the locked limits beside it, and ``make signoff-b0
+GRADE=1ghz`` was called: every stage of the 1 GHz A0 to its views, the B0
+ECO on it, B0's whole sign-off with the release bars and its own checks, at
+8 threads (4 for the ECO). It ran from 18:19:16 to 19:20:23 UTC on
+2026-12-23 (1 h 1 min 7 s) and exited 0. The ECO added 108 cells and moved
+1 (``ECO VERIFY PASS``); B0's ``final.def`` and ``final.v`` equal those of
+run record_1ghz_r3 byte for byte (SHA-256 5e7c8ec3b38fc36b... and
+0b1df9405895b6d7...)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 248 s
+    PASS  equiv        6 of 6 items passed, 292 s
+    PASS  mutants      2 of 2 items passed, 613 s       (29 of 30 and 20 of 20; survivor 19)
+    PASS  drc          3 of 3 items passed, 645 s
+    PASS  rtl          7 of 7 items passed, 793 s
+    PASS  sdc          21 of 21 items passed, 3072 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: bench_cycles=7661 bench_workload_start_ns=3553 bench_workload_end_ns=6053 bench_ingress_accept_pct=100 synth_cells=47401 die_area_um2=24921 core_area_um2=23312 cell_area_um2=9750.2 wire_length_um=6.1326e+05 power_mw=163.19 period_ns=1 setup_slack_ns=0.030227 hold_slack_ns=0.008031 timed_endpoints=67078 exceptions=8 excepted_endpoints=124 max_delays_ns=1 eco_cells_added_and_moved=109
+    SIGNOFF PASS estevan_wce_b0_1ghz: 31 passed; not applicable: antenna, rebuilt, levels
+
+Then SLVT 1,943 of 56,921 cells (3.4%), ``SCAN PASS`` (15,144 flops on 32
+chains, the longest 501) and ``XCHECK PASS`` at 1.0 ns on the B0 sources.
+``rtl`` rests 146 of 49,801 compare points on 20,000 random cycles, bits of
+the order control's pending counts; the DRC deck ran on 54 of the die's 266
+windows, with 53,433 markers in the 13 rules that are not judged.
+
+With this run every configuration of both grades has passed its whole
+sign-off with the release bars from a clean clone of commit 172d569:
+``make signoff`` (release_r7), ``make signoff-a0 GRADE=1ghz``
+(release_1ghz_r1) and ``make signoff-b0 GRADE=1ghz`` (release_b0_1ghz_r1),
+the two halves of ``make signoff-1ghz`` called one after the other.

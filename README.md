@@ -33,8 +33,9 @@ byte).
 The sign-off figures of all four come from runs `record_r3` (900 MHz) and
 `record_1ghz_r3` (1 GHz), which signed off the figure checks (bench, size,
 placement, power, ir, slack, electrical, routing, frozen, goals) from clean
-clones and wrote `runs/signoff.csv`; the 900 MHz part's whole sign-off with
-the release bars is run `release_r7`. Per-clock slack (`make clock-slack`),
+clones and wrote `runs/signoff.csv`; the whole sign-offs with the release
+bars are runs `release_r7` (900 MHz), `release_1ghz_r1` (1 GHz A0) and
+`release_b0_1ghz_r1` (1 GHz B0). Per-clock slack (`make clock-slack`),
 thresholds and leakage (`make threshold-report`), IR (`make layout-ir`) and
 cell counts (`make layout-counts`) are read from the same runs. Loop slack
 is our own report on the extracted wires at SS (`make loop-slack`), marked
@@ -83,8 +84,11 @@ records `runs/mend_r1.rst`).
 
 ## Status
 
-Release 1.2 (`RELEASE.rst`) is a candidate and is not released. State by
-item:
+Release 1.2 (`RELEASE.rst`) is signed off from commit 172d569: each of the
+four configurations passed its whole sign-off with the release bars from a
+clean clone of that commit (runs `release_r7`, `release_1ghz_r1` and
+`release_b0_1ghz_r1`, `runs/release_r7.rst`). The later commits change only
+documents. State by item:
 
 - 900 MHz A0 and B0: one `make signoff` from a clean clone of commit
   172d569, with the release bars (run `release_r7`, `runs/release_r7.rst`,
@@ -108,9 +112,12 @@ item:
   `make signoff-a0 GRADE=1ghz` from a clean clone of commit 172d569 (run
   `release_1ghz_r1`, `runs/release_r7.rst`, 1 h 28 min): `SIGNOFF PASS
   estevan_wce_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt,
-  levels`. The 1 GHz B0's (`make signoff-b0 GRADE=1ghz`) has not been made.
-  Scan shift, the X check at 1.0 ns, the floorplan check and
-  B0's ECO checks passed inside the record run, and `make b0-traces`
+  levels`. The 1 GHz B0 passed its whole sign-off with the release bars,
+  `make signoff-b0 GRADE=1ghz` from a clean clone of the same commit (run
+  `release_b0_1ghz_r1`, 1 h 1 min): `SIGNOFF PASS estevan_wce_b0_1ghz: 31
+  passed; not applicable: antenna, rebuilt, levels`. Scan shift, the X check
+  at 1.0 ns, the floorplan check and B0's ECO checks passed inside these
+  runs and the record run, and `make b0-traces`
   (0 of 12 runs differ), `routed-equiv` and `b0-eco-equiv` (each equal, each
   bad copy different) with `GRADE=1ghz` in its clone.
 - Hand-off folders of all four layouts, every port within 0.001 ps of the
