@@ -147,7 +147,7 @@ the detailed placer after repair at global route.
      - 0
      - 0
      - 61.8%
-     - record_r3 (clean clone, figure checks): all pass, recorded; release_r7 (clean clone, release bars): SIGNOFF PASS
+     - record_r3 (clean clone, figure checks): all pass, recorded; release_r7 (clean clone, release bars): SIGNOFF PASS; release_a0_r8 (the same with the lock compared): SIGNOFF PASS
    * - ``record_r3``, 900 MHz B0
      - ECO of commit 077bf8a on that A0, GDS
      - +15.6
@@ -324,7 +324,8 @@ Other records
 - ``release_r7.rst``: ``make signoff`` of the 900 MHz part from a clean
   clone of commit 172d569, both revisions in one call, with the release
   bars, and ``make signoff-a0 GRADE=1ghz`` and ``make signoff-b0
-  GRADE=1ghz`` of the same commit (release_1ghz_r1 and release_b0_1ghz_r1).
+  GRADE=1ghz`` of the same commit (release_1ghz_r1 and release_b0_1ghz_r1),
+  and ``make signoff-a0`` again with the lock compared (release_a0_r8).
 - ``handoff_r8.rst``: the hand-off folders of the four new layouts
   (handoff_r8 and handoff_1ghz_r3) and the drop-in comparison.
 - ``part_1ghz.rst``: the timing audits and the other checks of the 1 GHz

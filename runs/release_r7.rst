@@ -131,3 +131,38 @@ sign-off with the release bars from a clean clone of commit 172d569:
 ``make signoff`` (release_r7), ``make signoff-a0 GRADE=1ghz``
 (release_1ghz_r1) and ``make signoff-b0 GRADE=1ghz`` (release_b0_1ghz_r1),
 the two halves of ``make signoff-1ghz`` called one after the other.
+
+Run release_a0_r8: the 900 MHz A0 again, with the lock compared
+----------------------------------------------------------------
+
+Since the A0 sign-off of release_r7 had its ``lock`` check N/A, the 900 MHz
+A0's whole sign-off was run once more after release_b0_1ghz_r1, with nothing
+else running: commit 172d569 cloned into an empty folder, with an empty
+HOME, an empty build folder and the locked limits beside it, and ``make
+signoff-a0``: every stage to GDS, A0's whole sign-off with the release bars
+and its own checks, at 8 threads. It ran from 19:20:46 to 20:56:55 UTC on
+2026-12-23 (1 h 36 min 9 s) and exited 0::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 70 s
+    PASS  coverage     3 of 3 items passed, 96 s
+    PASS  equiv        6 of 6 items passed, 122 s
+    PASS  gatesim      24 of 24 items passed, 514 s
+    PASS  rtl          7 of 7 items passed, 537 s
+    PASS  drc          3 of 3 items passed, 540 s
+    PASS  mutants      2 of 2 items passed, 542 s       (29 of 30 and 20 of 20; survivor 19)
+    PASS  ir           2 of 2 items passed, 684 s
+    PASS  sdc          21 of 21 items passed, 5380 s
+    PASS  record       19 of 19 items passed, 0 s
+    figures: bench_cycles=7651 bench_workload_start_ns=3944 bench_workload_end_ns=6721 bench_ingress_accept_pct=100 synth_cells=47208 die_area_um2=24921 core_area_um2=23312 cell_area_um2=9791.6 wire_length_um=6.5168e+05 power_mw=153.62 period_ns=1.111 setup_slack_ns=0.025104 hold_slack_ns=0.007497 timed_endpoints=67070 exceptions=8 excepted_endpoints=124 max_delays_ns=1
+    SIGNOFF PASS estevan_wce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Then ``SCAN PASS`` (15,142 flops on 32 chains, 660 shift cycles at
+10 ns), ``XCHECK PASS`` at 1.111 ns and ``PASS floorplan: 0 checks
+failed``. Every figure on the ``figures`` line agrees with its row in
+``signoff.csv``, which record_r3 wrote, to the digits printed. The files of record_r3 and release_r7 were not on this
+machine, so ``final.def`` and ``final.v`` were not compared byte for byte;
+their SHA-256 here begin c80deb6e83a57523 and ea33cfbe604e3528. ``rtl``
+rests 129 of 49,795 compare points on 20,000 random cycles; the DRC deck
+ran on 54 of the die's 266 windows, with 54,763 markers in the 13 rules
+that are not judged.

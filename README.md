@@ -87,7 +87,8 @@ records `runs/mend_r1.rst`).
 Release 1.2 (`RELEASE.rst`) is signed off from commit 172d569: each of the
 four configurations passed its whole sign-off with the release bars from a
 clean clone of that commit (runs `release_r7`, `release_1ghz_r1` and
-`release_b0_1ghz_r1`, `runs/release_r7.rst`). The later commits change only
+`release_b0_1ghz_r1`, and A0 again with its lock check in `release_a0_r8`,
+`runs/release_r7.rst`). The later commits change only
 documents. State by item:
 
 - 900 MHz A0 and B0: one `make signoff` from a clean clone of commit
@@ -96,8 +97,11 @@ documents. State by item:
   frozen, antenna, rebuilt, levels` and `SIGNOFF PASS estevan_wce_b0: 31
   passed; not applicable: antenna, rebuilt, levels`, every recorded figure
   within its bar. A0's `lock` had nothing to compare, since the locked
-  limits were not beside that clone when it started; `signoff lock` passed
-  in the same clone later, and B0's `lock` check passed.
+  limits were not beside that clone when it started, so A0's whole sign-off
+  ran once more from a clean clone of the same commit with them beside it
+  (`make signoff-a0`, run `release_a0_r8`, 1 h 36 min): `SIGNOFF PASS
+  estevan_wce: 30 passed; not applicable: frozen, antenna, rebuilt,
+  levels`, its `lock` check passed.
 - 900 MHz own checks on the same layouts: scan shift through every chain,
   the X check at 1.111 ns, the floorplan check and B0's ECO checks run
   inside `make signoff` (run `release_r7`); `make b0-traces` (0 of 12 runs
