@@ -331,6 +331,6 @@ Other records
 - ``part_1ghz.rst``: the timing audits and the other checks of the 1 GHz
   layouts as partial calls (audit_1ghz_r1, checks_1ghz_r1), and their own
   checks.
-- ci_r13 and ci_r14: ``make ci`` (``.ci/run``) from clean clones of commits
-  0e25900 and 816deaa with an empty HOME: ``ci: 8 passed, 0 failed`` in
-  8 min 16 s and 10 min 3 s.
+- ci_r13, ci_r14 and ci_r15: ``make ci`` (``.ci/run``) from clean clones of
+  commits 0e25900, 816deaa and cb566d5 with an empty HOME: ``ci: 8 passed,
+  0 failed`` in 8 min 16 s, 10 min 3 s and 9 min 26 s.

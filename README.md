@@ -129,8 +129,9 @@ documents. State by item:
   moved pin refused (runs `handoff_r8` and `handoff_1ghz_r3`,
   `runs/handoff_r8.rst`).
 - `make ci`: `ci: 8 passed, 0 failed` from a clean clone with an empty HOME,
-  of commit 0e25900 in 8 min 16 s (run `ci_r13`) and of commit 816deaa in
-  10 min 3 s (run `ci_r14`); the later commits change only documents.
+  of commit 0e25900 in 8 min 16 s (run `ci_r13`), of commit 816deaa in
+  10 min 3 s (run `ci_r14`) and of commit cb566d5 in 9 min 26 s (run
+  `ci_r15`); the later commits change only documents.
 - `make rebuild-check` compares with release 1.1's layouts and holds only for
   the sources of commit 95ee0c2 and earlier; it is outside `make signoff`
   and CI.
