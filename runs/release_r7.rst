@@ -107,7 +107,9 @@ ECO on it, B0's whole sign-off with the release bars and its own checks, at
 2026-12-23 (1 h 1 min 7 s) and exited 0. The ECO added 108 cells and moved
 1 (``ECO VERIFY PASS``); B0's ``final.def`` and ``final.v`` equal those of
 run record_1ghz_r3 byte for byte (SHA-256 5e7c8ec3b38fc36b... and
-0b1df9405895b6d7...)::
+0b1df9405895b6d7...). ``make layout-pictures GRADE=1ghz`` in that clone
+drew the 1 GHz A0's routed picture byte for byte the same as the committed
+``record_1ghz_r3_routed.png``::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  frozen       6 of 6 items passed, 248 s
@@ -162,7 +164,10 @@ Then ``SCAN PASS`` (15,142 flops on 32 chains, 660 shift cycles at
 failed``. Every figure on the ``figures`` line agrees with its row in
 ``signoff.csv``, which record_r3 wrote, to the digits printed. The files of record_r3 and release_r7 were not on this
 machine, so ``final.def`` and ``final.v`` were not compared byte for byte;
-their SHA-256 here begin c80deb6e83a57523 and ea33cfbe604e3528. ``rtl``
+their SHA-256 here begin c80deb6e83a57523 and ea33cfbe604e3528. ``make
+layout-pictures`` in the clone drew the routed and placement pictures byte
+for byte the same as the committed ``record_r3_routed.png`` and
+``doc/layout.png``. ``rtl``
 rests 129 of 49,795 compare points on 20,000 random cycles; the DRC deck
 ran on 54 of the die's 266 windows, with 54,763 markers in the 13 rules
 that are not judged.
