@@ -646,6 +646,8 @@ Where requests meet
      - the write opens a new line in the new epoch, issued after the barrier
    * - miss with a full table in a cycle in which a pending write takes the close port
      - the miss waits one cycle
+   * - miss with a full table in the cycle after a barrier closed a line (in B0 pair mode, a barrier on either stream of its pair), or in the cycle of the idle tick that closes a line, with no other closed line to append
+     - the miss waits one cycle and takes a closed line's entry; no line is evicted
    * - write that needs a slot when none is free
      - waits at the ingress until a TLP has freed one
    * - configuration write of ``IDLE_LIMIT`` while lines are open

@@ -280,7 +280,10 @@ to its closed list.
   the port appends the candidate in the same cycle. Only when every entry is
   open is the oldest entry the victim, closed by eviction and appended in its
   place. If closing entries exist but all are held, or the open victim is
-  held, the miss waits.
+  held, the miss waits. Stale lines count as closing in the marking cycle,
+  and untouched lines in the cycle of the idle tick, although they enter the
+  closing state only at its end. A miss in that cycle with no line candidate
+  therefore waits one cycle and then takes a closed line's entry.
 - When a ready pending write and a line candidate compete, they alternate:
   the class that lost the previous contest wins. Among pending writes, lists
   are served round robin. A miss that loses the port waits one cycle.
@@ -307,7 +310,8 @@ Timing of the close port, as the model check settled it:
 - A miss that needs the port and loses the contest leaves the table as it
   is and tries again in the next cycle, so an open victim stays open. A miss
   with no free slot stalls before it takes an entry, and a miss that finds
-  only held closing entries, or a held open victim, waits without evicting.
+  only held closing entries, a held open victim, or no closing entry but
+  stale or idle lines closing in its cycle, waits without evicting.
 - The contest preference flips only in a cycle in which a ready pending
   write and a line candidate both compete.
 

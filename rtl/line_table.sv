@@ -124,6 +124,8 @@ module line_table #(
   logic         victim_held;
   logic         any_closing;
   logic         candidate_valid;
+  logic [N-1:0] mark_select;
+  logic [N-1:0] stale;
 
   always_comb begin
     free = ~(open_q | closing_q);
@@ -139,15 +141,19 @@ module line_table #(
 
   assign any_free = |free;
   assign victim_held = |(victim & held);
-  assign any_closing = |closing_q;
+  // Stale lines of the marking cycle and lines that the idle tick closes
+  // in this cycle were closed before the packet in L, so they count as
+  // closing, although they enter closing_q only at the end of the cycle.
+  assign any_closing = |(closing_q | stale | idle_close);
   assign candidate_valid = |ready_to_append;
 
   // MISS
   // With no free entry a miss takes the entry of the line candidate, which
   // the close port appends in the same cycle. Only a table of open lines
   // gives up its oldest, which is then evicted through the port. While
-  // closed lines wait behind a pending write and none can be appended, the
-  // miss waits. Every term but the port comes from registers.
+  // closed lines wait behind a pending write and none can be appended, or
+  // stale or idle lines close in this cycle and none is in closing_q yet,
+  // the miss waits. Every term but the port comes from registers.
   logic         miss;
   logic         full_take;
   logic         miss_full;
@@ -217,9 +223,6 @@ module line_table #(
   // Lines closing at the start of the marking cycle and the stale lines
   // closed in it go ahead of the pending write. Lines that L closes in this
   // cycle are held behind it.
-  logic [N-1:0] mark_select;
-  logic [N-1:0] stale;
-
   always_comb begin
     for (int e = 0; e < N; e++) begin
       mark_select[e] = mark_valid & (stream_q[e][4:1] == mark_upper) &

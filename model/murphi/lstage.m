@@ -310,6 +310,7 @@ var
   p: packet_t; l: list_t; s: slot_t; e: entry_t; sel: boolean;
   epoch_start: array[stream_t] of boolean;
   no_slot: boolean;
+  closed_ahead: boolean;
 begin
   -- REGISTERED VIEW
   for x: entry_t do start[x] := entry[x]; endfor;
@@ -336,6 +337,12 @@ begin
     ready[k] := pending[k].valid & pending[k].marked
                 & !exists x: entry_t do start[x].state != E_FREE & list_of(start[x].stream) = k & start[x].before end;
   endfor;
+
+  -- Stale lines of the marking cycle and idle lines at the tick close in
+  -- this cycle, ahead of the write in L.
+  closed_ahead := exists x: entry_t do start[x].state = E_OPEN
+    & ((stale_valid & same_group(start[x].stream, stale_stream) & start[x].epoch != epoch_start[start[x].stream])
+       | (tick & !start[x].touched)) end;
 
   -- L DECISION
   advance := true;
@@ -364,7 +371,7 @@ begin
         if has_line then
           victim := line_entry;
           needs_victim := true;
-        elsif exists x: entry_t do start[x].state = E_CLOSING end then
+        elsif closed_ahead | exists x: entry_t do start[x].state = E_CLOSING end then
           advance := false;
         else
           for x: entry_t do
@@ -373,6 +380,7 @@ begin
           if held[victim] then
             advance := false;
           else
+            assert !closed_ahead "a miss evicts an open line while a line closed ahead of it waits";
             needs_victim := true;
             evict := true;
           endif;
