@@ -1469,6 +1469,10 @@ module estevan_wce_tb;
     review_c(8, 0);
     review_c(32, 0);
     review_c(8, 1);
+    for (int delay = 1; delay <= 4; delay++) begin
+      review_d(25, 0, delay);
+      review_d(25, 1, delay);
+    end
   endtask
 
   // partial writes of 31 streams one a cycle do not starve an idle line of the 32nd
@@ -1675,6 +1679,49 @@ module estevan_wce_tb;
     model.expect_next_read = merges + 8;
     read_now(REG_MERGES, value);
     $display("review (c): %0d of 8 open lines merged", value - merges);
+    drain_all();
+  endtask
+
+  // (d) a miss right behind a barrier that closed a line of a full table takes its entry and evicts nothing
+  task automatic review_d(int barrier_stream, bit with_data, int delay);
+    bit [31:0] upper = 32'h5D5D_0000 + 32'(barrier_stream * 16 + with_data * 8 + delay);
+    longint merges;
+    longint evictions;
+    longint value;
+    int first_id;
+    int saved_junk = junk_percent;
+    credit_mode = CREDIT_PROMPT;
+    drain_all(16'hFFFF);
+    read_now(REG_EVICTIONS, evictions);
+    read_now(REG_MERGES, merges);
+
+    // a full table, oldest line on stream 2, then the barrier, the miss and the oldest line again
+    junk_percent = 100;
+    first_id = model.next_id;
+    for (int i = 0; i < ENTRIES; i++) send_write(2 + i, block_line(upper, i, 0), 16'h0001);
+    send(write_packet(barrier_stream, block_line(upper, ENTRIES, 0), with_data ? 16'h0002 : 16'h0000, 4'hF, 4'hF, 1, 1));
+    send_write(0, block_line(upper, ENTRIES + 1, 0), 16'h0004, delay - 1);
+    send_write(2, block_line(upper, 0, 0), 16'h0008);
+    wait_sent();
+    junk_percent = saved_junk;
+
+    // A packet held back by ing_ready would spread the sequence out, so every acceptance cycle is checked.
+    for (int k = 1; k < ENTRIES + 3; k++) begin
+      longint spacing = model.by_id[first_id + k].cycle - model.by_id[first_id + k - 1].cycle;
+      int meant = (k == ENTRIES) ? 2 : (k == ENTRIES + 1) ? delay : 1;
+      if (spacing != meant)
+        model.fail($sformatf("bench: review (d) packet %0d accepted %0d cycles behind the one before, meant %0d", k, spacing, meant));
+    end
+
+    wait_core(30);
+    model.expect_next_read = evictions;
+    read_now(REG_EVICTIONS, value);
+    evictions = value - evictions;
+    model.expect_next_read = merges + 1;
+    read_now(REG_MERGES, value);
+    merges = value - merges;
+    $display("review (d): %0d evictions, %0d merges with a miss %0d cycles behind %s on stream %0d",
+             evictions, merges, delay, with_data ? "a barrier write" : "an empty barrier", barrier_stream);
     drain_all();
   endtask
 

@@ -388,18 +388,19 @@
  
      // partial write then a combinable write to the same dword
      send_write(0, a, 16'h00FF);
-@@ -895,6 +906,10 @@
+@@ -895,6 +906,11 @@
      entry_sweep(1, 16'h40);
      entry_sweep(2, 16'h40);
      entry_sweep(3, 16'h40);
 +    if (pair) begin
 +      pair_full_lines();
 +      pair_flood();
++      pair_barrier_miss();
 +    end
    endtask
  
    // Directed recipes from the protocol model check.
-@@ -1087,6 +1102,7 @@
+@@ -1087,6 +1103,7 @@
  
    task automatic test_packing();
      bit [31:0] upper = 32'hABCD_0001;
@@ -407,7 +408,7 @@
      config_write(REG_IDLE_LIMIT, 8);
      wait_sent();
      // whole lines in address order, one write each and two writes each
-@@ -1336,9 +1352,12 @@
+@@ -1336,9 +1353,12 @@
      // a write is offered at the edge after the reset falls and when ready rises
      combinable_only = 1;
      random_traffic(10);
@@ -420,7 +421,7 @@
      random_traffic(200);
      combinable_only = 0;
      credit_mode = CREDIT_PROMPT;
-@@ -1353,8 +1372,10 @@
+@@ -1353,8 +1373,10 @@
      combinable_only = 1;
      wait_tlp_start(0);
      core_reset(9);
@@ -431,7 +432,7 @@
      combinable_only = 0;
      percent_config = 4;
      random_traffic(300);
-@@ -1394,17 +1415,21 @@
+@@ -1394,17 +1416,21 @@
      end
      credit_mode = CREDIT_PROMPT;
      drain();
@@ -453,7 +454,37 @@
      credit_mode = CREDIT_PROMPT;
      random_traffic(200);
      combinable_only = 0;
-@@ -1747,6 +1772,443 @@
+@@ -1683,7 +1709,7 @@
+   endtask
+ 
+   // (d) a miss right behind a barrier that closed a line of a full table takes its entry and evicts nothing
+-  task automatic review_d(int barrier_stream, bit with_data, int delay);
++  task automatic review_d(int barrier_stream, bit with_data, int delay, int vacant = -1);
+     bit [31:0] upper = 32'h5D5D_0000 + 32'(barrier_stream * 16 + with_data * 8 + delay);
+     longint merges;
+     longint evictions;
+@@ -1698,7 +1724,7 @@
+     // a full table, oldest line on stream 2, then the barrier, the miss and the oldest line again
+     junk_percent = 100;
+     first_id = model.next_id;
+-    for (int i = 0; i < ENTRIES; i++) send_write(2 + i, block_line(upper, i, 0), 16'h0001);
++    for (int i = 0; i < ENTRIES; i++) send_write((vacant >= 0 && 2 + i >= vacant) ? 3 + i : 2 + i, block_line(upper, i, 0), 16'h0001);
+     send(write_packet(barrier_stream, block_line(upper, ENTRIES, 0), with_data ? 16'h0002 : 16'h0000, 4'hF, 4'hF, 1, 1));
+     send_write(0, block_line(upper, ENTRIES + 1, 0), 16'h0004, delay - 1);
+     send_write(2, block_line(upper, 0, 0), 16'h0008);
+@@ -1720,8 +1746,9 @@
+     model.expect_next_read = merges + 1;
+     read_now(REG_MERGES, value);
+     merges = value - merges;
+-    $display("review (d): %0d evictions, %0d merges with a miss %0d cycles behind %s on stream %0d",
+-             evictions, merges, delay, with_data ? "a barrier write" : "an empty barrier", barrier_stream);
++    $display("review (d): %0d evictions, %0d merges with a miss %0d cycles behind %s on stream %0d%s",
++             evictions, merges, delay, with_data ? "a barrier write" : "an empty barrier", barrier_stream,
++             (vacant >= 0) ? $sformatf(", no line on stream %0d", vacant) : "");
+     drain_all();
+   endtask
+ 
+@@ -1794,6 +1821,454 @@
      wait_sent();
    endtask
  
@@ -729,6 +760,17 @@
 +    return write_packet(stream, block_line(32'h5E5E, 1000 * round + i, 0), 16'h0001 << (i % 16), 4'h1, 4'hF);
 +  endfunction
 +
++  // A barrier on stream 24 closes the line of stream 25 as well, so the miss right behind it evicts nothing.
++  // Where stream 24 holds no line, only the close of stream 25 leaves an entry for the miss.
++  task automatic pair_barrier_miss();
++    for (int delay = 1; delay <= 4; delay++) begin
++      review_d(24, 0, delay);
++      review_d(24, 1, delay);
++      review_d(24, 0, delay, 24);
++      review_d(24, 1, delay, 24);
++    end
++  endtask
++
 +  // Without back-pressure, a mode write 8 cycles behind a write that fills a whole line of an empty block is
 +  // taken, and one 7 cycles behind it is refused, in either direction and on either stream of a pair.
 +  task automatic mode_write_boundary();
@@ -897,7 +939,7 @@
    // MAIN
  
    initial begin : watchdog
-@@ -1762,6 +2224,7 @@
+@@ -1809,6 +2284,7 @@
      void'($value$plusargs("seed=%d", seed));
      trace = $test$plusargs("trace");
      shared = $test$plusargs("shared");
@@ -905,7 +947,7 @@
      rng_test = new(64'(seed) * 3 + 1);
      rng_core = new(64'(seed) * 5 + 2);
      rng_pcie = new(64'(seed) * 7 + 3);
-@@ -1774,6 +2237,7 @@
+@@ -1821,6 +2297,7 @@
      @(core_tick);
      rst_core_n = 1;
      wait_ready();
@@ -913,7 +955,7 @@
  
      case (test_name)
        "random": test_random();
-@@ -1787,6 +2251,7 @@
+@@ -1834,6 +2311,7 @@
        "review": test_review();
        "workload": test_workload();
        "linklimited": test_linklimited();
