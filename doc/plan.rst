@@ -242,8 +242,9 @@ identical cycle for cycle, and its slack is recorded in the run records. We
 keep 30 ps of loop slack at the slow corner for B0. The loop slack is the
 worst setup path at SS that starts at a table register or an L-stage
 register of the pipeline (the line address copies, ``l_stream``, ``l_epoch``
-and the rest of L) and ends at one of those registers or at the enable of
-the D or L clock gate.
+and the rest of L) or at a marking or pending register of ``order_control``,
+which feed the miss decision, and ends at a table or L-stage register or at
+the enable of the D or L clock gate.
 
 The D and L data registers (512 data bits, dword and byte enables) are
 clock-gated with the pipeline advance as enable. That enable comes from the

@@ -2,6 +2,7 @@ source [file dirname [info script]]/procs.tcl
 read_db $::env(ECO_BASE_DB)
 read_sdc $::env(ECO_BASE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source eco/loop.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 set summary [open $::env(ECO_SUMMARY) w]

@@ -3,6 +3,7 @@ read_db $::env(ECO_RESULTS)/6_1_fill.odb
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+source eco/loop.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 foreach corner $::env(CORNERS) { read_spef -corner $corner $::env(ECO_SPEF) }
 set block [ord::get_db_block]

@@ -7,12 +7,16 @@
 # loop. It is lifted before global routing writes its constraints, so the
 # router, our reports, the views and sign-off read the plain ones.
 proc loop_points {} {
-    set starts [get_cells -quiet -filter "is_sequential == 1" \
+    set table [get_cells -quiet -filter "is_sequential == 1" \
         {*line_table* *u_write_pipeline.line_copy* *u_write_pipeline.l_*}]
+    set order [get_cells -quiet -filter "is_sequential == 1" \
+        {*u_order_control.mark_* *u_order_control.list_pending*}]
     set gates [get_pins -quiet -filter "name == ENA" -of_objects \
         [get_cells -quiet -filter "ref_name =~ ICG*" {*u_write_pipeline.u_d_gate* *u_write_pipeline.u_l_gate*}]]
-    if {[llength $starts] == 0 || [llength $gates] != 2} { error "loop margin: start or end points missing" }
-    return [list $starts [concat $starts $gates]]
+    if {[llength $table] == 0 || [llength $order] == 0 || [llength $gates] != 2} {
+        error "loop margin: start or end points missing"
+    }
+    return [list [concat $table $order] [concat $table $gates]]
 }
 
 proc loop_margin_set {} {

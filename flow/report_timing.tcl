@@ -53,26 +53,31 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay max -scenes slow -group_path_count 1 -fields {fanout capacitance slew}
 
 # THE LOOP
-# The loop starts at the table's registers and at the L-stage registers of
-# the pipeline, among them the line address copies, l_stream and l_epoch that
-# feed every compare. It ends at the same registers and at the enables of the
-# D and L clock gates, which the pipeline advance drives. The table alone is
-# reported beside it.
+# The loop starts at the table's registers, at the L-stage registers of the
+# pipeline, among them the line address copies, l_stream and l_epoch that
+# feed every compare, and at the marking and pending registers of
+# order_control, which feed the miss decision. It ends at the table's and the
+# L-stage registers and at the enables of the D and L clock gates, which the
+# pipeline advance drives. The table alone is reported beside it.
 set table_registers [get_cells -quiet -filter "is_sequential == 1" *line_table*]
 set stage_registers [get_cells -quiet -filter "is_sequential == 1" {*u_write_pipeline.line_copy* *u_write_pipeline.l_*}]
+set order_registers [get_cells -quiet -filter "is_sequential == 1" {*u_order_control.mark_* *u_order_control.list_pending*}]
 set stage_gates [get_pins -quiet -filter "name == ENA" -of_objects \
     [get_cells -quiet -filter "ref_name =~ ICG*" {*u_write_pipeline.u_d_gate* *u_write_pipeline.u_l_gate*}]]
-if {[llength $table_registers] == 0 || [llength $stage_registers] == 0 || [llength $stage_gates] != 2} {
+if {[llength $table_registers] == 0 || [llength $stage_registers] == 0 || [llength $order_registers] == 0 ||
+    [llength $stage_gates] != 2} {
     puts "SLACK loop: start or end points missing"
     exit 1
 }
-set loop_starts [concat $table_registers $stage_registers]
+set loop_starts [concat $table_registers $stage_registers $order_registers]
 set loop_ends [concat $table_registers $stage_registers $stage_gates]
-puts [format "LOOP points: %d table registers, %d L-stage registers, %d clock-gate enables" \
-    [llength $table_registers] [llength $stage_registers] [llength $stage_gates]]
+puts [format "LOOP points: %d table registers, %d L-stage registers, %d marking and pending registers, %d clock-gate enables" \
+    [llength $table_registers] [llength $stage_registers] [llength $order_registers] [llength $stage_gates]]
 report_checks -path_delay max -scenes slow -from $loop_starts -to $loop_ends -group_path_count 5 -format end
 report_checks -path_delay max -scenes slow -from $loop_starts -to $loop_ends
 puts [format "SLACK loop: %.1f ps" [get_property [lindex [find_timing_paths -path_delay max -from $loop_starts -to $loop_ends] 0] slack]]
+puts [format "SLACK loop from the marking and pending registers: %.1f ps" \
+    [get_property [lindex [find_timing_paths -path_delay max -from $order_registers -to $loop_ends] 0] slack]]
 puts [format "SLACK loop inside line_table: %.1f ps" \
     [get_property [lindex [find_timing_paths -path_delay max -from $table_registers -to $table_registers] 0] slack]]
 set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]

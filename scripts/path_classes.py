@@ -3,9 +3,11 @@
 flow/reports/path_classes.tcl prints.
 
 Classes, by the endpoint's register unless said otherwise:
-  loop           starts at the open-line table (line_table) or at the pipeline's
-                 L-stage registers (line_copy, l_*), and ends at those registers
-                 or at the enable of the D or L clock gate
+  loop           starts at the open-line table (line_table), at the pipeline's
+                 L-stage registers (line_copy, l_*) or at order_control's marking
+                 and pending registers (mark_*, list_pending), and ends at the
+                 table's or the L-stage registers or at the enable of the D or L
+                 clock gate
   write pipeline the rest of the write path: ingress port, pipeline, configuration
                  registers, table, order control, slot pool, and the ing_* ports
   closed lists   closed_lists
@@ -49,11 +51,12 @@ def unit_of(pin):
 
 
 LOOP_POINT = re.compile(r"^u_write_path\.(u_line_table\.|u_write_pipeline\.(line_copy|l_))")
+LOOP_START = re.compile(r"^u_write_path\.u_order_control\.(mark_|list_pending)")
 LOOP_GATE = re.compile(r"^u_write_path\.u_write_pipeline\.u_[dl]_gate\..*/ENA$")
 
 
 def classify(start, end):
-    if LOOP_POINT.match(start) and (LOOP_POINT.match(end) or LOOP_GATE.match(end)):
+    if (LOOP_POINT.match(start) or LOOP_START.match(start)) and (LOOP_POINT.match(end) or LOOP_GATE.match(end)):
         return "loop", "line_table"
     if "gate" in end.split(".")[0] and end.endswith("/ENA"):
         return "clock gates", unit_of(end) or end.split("/")[0]
@@ -118,9 +121,11 @@ def report(paths, out):
 def self_test():
     good = ["PATH -10.0 clk_core u_write_path.u_line_table.a/QN u_write_path.u_line_table.b/D 1 2 3 6",
             "PATH -5.0 clk_core u_write_path.u_write_pipeline.c/QN u_closed_lists.d/D 0 1 1 2",
-            "PATHS 2 endpoints under 0 ps"]
+            "PATH -4.0 clk_core u_write_path.u_order_control.mark_valid/QN u_write_path.u_line_table.e/D 0 1 1 2",
+            "PATH -3.0 clk_core u_write_path.u_order_control.mark_valid/QN u_write_path.u_order_control.f/D 0 1 1 2",
+            "PATHS 4 endpoints under 0 ps"]
     paths = read(good)
-    assert [p["klass"] for p in paths] == ["loop", "closed lists"], paths
+    assert [p["klass"] for p in paths] == ["loop", "closed lists", "loop", "write pipeline"], paths
     for bad in (good[:2], good[:1] + ["PATH -5.0 clk_core x y"] + good[2:],
                 ["PATH -1.0 clk_core nowhere/QN elsewhere/D 0 0 0 0", "PATHS 1 endpoints under 0 ps"]):
         try:
