@@ -216,7 +216,7 @@ floorplan and scan check, and ends with a line `ci: N passed, N failed`.
 Needed on the machine: the `signoff` command, which is the project's
 sign-off (only `SIGNOFF PASS` signs the block off), OpenROAD-flow-scripts
 with its ASAP7 platform, OpenROAD, KLayout, Verilator and Python 3. `make
-model` also needs Debian's `rumur`, and `make mutant-proofs` SymbiYosys with
+model` also needs Debian's `rumur`, the B0 ECO's planning Debian's `z3`, and `make mutant-proofs` SymbiYosys with
 ABC. The synthesis, place-and-route, simulation and equivalence tools, their
 versions and the step each runs are described in `tools/README.rst`; nothing
 outside `tools/` names them.
