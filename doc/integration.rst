@@ -199,9 +199,9 @@ Both revisions ship. B0 is A0 with pair mode (interface specification, Pair
 mode), made as an ECO on the routed A0 layout, so the outline, pins, pin
 order, abstract and clock tree are the same and the chip takes either
 revision's folder without a change to its floorplan or routing. The figures
-below are those of the 900 MHz layouts, A0 from commit 609ab89 and its B0
-ECO from commit 077bf8a (sign-off run record_r3, cell counts and loop slack
-from our reports on the same layouts in that run).
+below are those of the 900 MHz layouts, A0 from commit c00becf and its B0
+ECO from commit 90b6f4c (sign-off runs record_r4 and record_b0_r5, cell
+counts and loop slack from our reports on the same layouts).
 
 .. list-table::
    :header-rows: 1
@@ -221,17 +221,17 @@ from our reports on the same layouts in that run).
      - the same port traces as A0, cycle for cycle, in all twelve testbench
        runs; a mode write while a slot is in use sets ``CTRL_REFUSED``
    * - cells without fill and taps
-     - 57,878
-     - 57,990 (113 added, 1 removed, none moved)
+     - 57,360
+     - 57,475 (116 added, 1 removed, none moved)
    * - setup at SS, hold at FF (sign-off)
-     - +25.1 ps, +7.5 ps
-     - +25.1 ps, +8.7 ps
+     - +28.7 ps, +8.7 ps
+     - +27.0 ps, +8.9 ps
    * - loop slack at SS (our report)
-     - 67.4 ps
-     - 51.4 ps
+     - 112.1 ps
+     - 48.1 ps
    * - power on the workload, TT (estimate, with the SRAMs' stated 1.5 mW each)
-     - 153.62 mW
-     - 153.64 mW
+     - 153.52 mW
+     - 153.54 mW
 
 Software that never writes ``CTRL``, or writes it with any of bits 15:1 set,
 sees A0's behaviour on either revision. To choose a revision, the chip takes
@@ -283,10 +283,10 @@ M9 pins, from straps that line up with them.
 
 Static IR drop is budgeted at 3% of the 0.7 V supply per rail, with 1.5 mW
 per SRAM, from the chip's bumps to the cells. In sign-off, fed at its M9 pins
-as ideal supplies, the 900 MHz block drops as follows (run record_r3, A0 at
-153.62 mW on the workload and B0 at 153.64 mW, with the same figures). The
-1 GHz grade drops 1.37% on VDD and 1.26% on VSS at 163.17 mW (run
-record_1ghz_r3).
+as ideal supplies, the 900 MHz block drops as follows (run record_r4, A0 at
+153.52 mW on the workload; B0 at 153.54 mW drops 1.50% on VDD and the same
+on VSS, run record_b0_r5). The 1 GHz grade drops 1.65% on VDD and 1.26% on
+VSS at 163.17 mW (run record_1ghz_r4).
 
 .. list-table::
    :header-rows: 1
@@ -295,10 +295,10 @@ record_1ghz_r3).
      - worst drop in the block
      - left for the chip's grid
    * - VDD
-     - 9.23 mV (1.32%)
-     - 1.68% (11.8 mV)
+     - 10.5 mV (1.49%)
+     - 1.51% (10.6 mV)
    * - VSS
-     - 8.46 mV (1.21%)
+     - 8.47 mV (1.21%)
      - 1.79% (12.5 mV)
 
 The SRAMs' power is the 1.5 mW each that the specification gives, so these
@@ -311,17 +311,18 @@ Timing at the top
   clock-to-output times are the fast corner's own.
 - Hold inside the block keeps at least 6 ps at FF on every path, for the 4
   to 6 ps that a flat run at the top reads worse than the block alone. In
-  sign-off of the 900 MHz layouts (run record_r3) the worst hold of A0 is
-  +7.5 ps on a scan path (``scan_in[18]`` into the SI pin of
-  ``l_data[173]``, ``clk_core``), +13.1 ps on a functional ``clk_core``
-  path (``ing_data[501]`` into ``i0_packet[531]``) and +10.4 ps (estimate)
-  on ``clk_pcie``, at the read address of an egress FIFO SRAM. B0 reads
-  +8.7 ps on the same scan path, +12.8 ps on a functional ``clk_core`` path
-  and +10.5 ps (estimate) at the same SRAM pin. The 1 GHz A0 reads +7.6 ps
-  on a functional ``clk_core`` path (``ing_valid`` into ``ing_ready``),
-  +9.4 ps on a scan path and +8.1 ps on ``clk_pcie`` (``egr_cr_pd[2]`` into
-  ``credit_data_in[2]``), and its B0 +9.0, +9.4 and +8.0 ps (run
-  record_1ghz_r3). A flat run at the top should still be checked against
+  sign-off of the 900 MHz layouts (runs record_r4 and record_b0_r5) the
+  worst hold of A0 is +8.7 ps on a scan path (``slot_next[17][3]`` into the
+  SI pin of ``slot_next[1][4]``, ``clk_core``), +9.7 ps on a functional
+  ``clk_core`` path (``d_data[8]`` into ``l_data[8]``) and +10.0 ps
+  (estimate) on ``clk_pcie``, at the read address of an egress FIFO SRAM.
+  B0 reads +8.9 ps on the same scan path, +9.6 ps (estimate) at a write
+  data pin of the mask SRAM and +10.1 ps (estimate) at the same FIFO SRAM
+  pin. The 1 GHz A0 reads +9.3 ps on a functional ``clk_core`` path
+  (``l_data[478]`` into ``data_wr_data[478]``), +7.2 ps on a scan path
+  (``scan_in[18]`` into the SI pin of ``d_data[176]``) and +10.8 ps on
+  ``clk_pcie`` (``rxd_in[552]`` into ``first_stage[552]``), and its B0
+  +9.3, +6.8 and +10.8 ps (runs record_1ghz_r4 and record_b0_1ghz_r5). A flat run at the top should still be checked against
   this margin rather than assume it.
 - A figure marked (estimate) has its worst path at an SRAM pin. The SRAM's
   only timing view is typical (tt_1.0_25.0), with a constant 50 ps setup

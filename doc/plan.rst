@@ -10,8 +10,8 @@ against posted credits. A 576-bit receive DMA bus crosses the block through
 two flop stages on ``clk_pcie``. The chip has two copies, one per host port.
 
 The block is hardened flat on ASAP7 with 19 SRAMs (``fakeregfile_64x64``).
-It was planned at about 49,000 placed cells and measures 57,878 (run
-mend_r2, see Measured size). The ports, registers and outcomes are in the
+It was planned at about 49,000 placed cells and measures 57,360 (run
+record_r4, see Measured size). The ports, registers and outcomes are in the
 interface specification (Estevan-WCE interface specification). This plan is
 the specification of the structure, clocking and floorplan behind them.
 
@@ -97,14 +97,14 @@ within 24 to 48 and the outline. At 32 it gave 51,621 cells (16,098
 registers), which placed as about 59,000 cells without taps, well over the
 49,000 planned. The QN-only scan flops alone add an inverter to most of the
 16,000 registers. We therefore set ``OPEN_LINES`` to 24, the value nearest
-to the plan, which synthesized to 46,783 cells then (47,097 now). Only the
+to the plan, which synthesized to 46,783 cells then (47,139 now). Only the
 combining window moves with it.
 
 Measured size
 ~~~~~~~~~~~~~
 
-The routed 900 MHz A0 of run mend_r2 holds 57,878 cells without fill and
-taps. Synthesis gives 47,097 cells. Placement adds the port buffers, the
+The routed 900 MHz A0 of run record_r4 holds 57,360 cells without fill and
+taps. Synthesis gives 47,139 cells. Placement adds the port buffers, the
 ``scan_en`` tree and repair, and the clock trees and hold repair add the
 rest. Hold is repaired with the kit's HB delay cells to 10 ps at the fast
 corner (Clock tree and scan).
@@ -118,23 +118,23 @@ corner (Clock tree and scan).
    * - registers (SDFH scan flops)
      - 15,142
    * - inverters on register outputs (SDFH has only QN)
-     - 7,937
+     - 7,901
    * - hold buffers on scan paths
-     - 98
+     - 83
    * - hold buffers on functional paths
-     - 2,095
+     - 2,191
    * - clock tree buffers and inverters (38 of them for SRAM clock pins)
-     - 1,001
+     - 821
    * - clock gates
      - 66
    * - ``scan_en`` tree buffers and inverters
-     - 932
+     - 880
    * - SRAMs
      - 19
    * - port buffers, other logic and repair
-     - 30,588
+     - 30,257
    * - total
-     - 57,878
+     - 57,360
 
 The register output inverters remain. Sign-off's equivalence checks pair
 registers by their stored value, so no register may store the complement of
@@ -206,11 +206,12 @@ Sustained rate with both clocks at 1 GHz:
   runs at about half its rate there.
 
 The 1 GHz grade closes with the 900 MHz settings (runs grade_r1 and
-mend_r2), with 61.0 ps of loop slack at SS against the 30 ps kept for B0;
-the B0 ECO on it leaves 53.5 ps. Setup repair holds the loop to 45 ps of
+record_1ghz_r4), with 78.2 ps of loop slack at SS against the 30 ps kept
+for B0; the B0 ECO on it leaves 52.3 ps. Setup repair holds the loop to 45 ps of
 slack at both grades: the 30 ps kept for B0 and 15 ps for the ECO, which took
 15.5 ps of the 1 GHz loop when the repair had no such margin (run mend_r1).
-Without it the 900 MHz A0 kept 23.5 ps.
+Without it the 900 MHz A0 kept 23.5 ps. The B0 ECO's own repair holds the
+loop to the 30 ps, which its bypass XOR missed without it (run mend_r3).
 
 Write path
 ----------
@@ -419,8 +420,8 @@ east.
 - ``line_table`` was planned next to the ingress address pins in the
   north-west, away from the ``rxd_`` band. The placer puts its entries
   between the line-buffer and FIFO columns and east of them, with the write
-  pipeline in the north-west (run record_r3, the README's picture); the
-  loop closes with 67.4 ps at SS (runs mend_r2 and record_r3).
+  pipeline in the north-west (run record_r4, the README's picture); the
+  loop closes with 112.1 ps at SS.
 - Ingress pins and ``rxd_in`` are on the west edge, egress, credits and
   ``rxd_out`` on the east edge, in two bands: the ingress or egress band to
   the north, ``rxd_`` to the south, on M4 and M6. Clocks, resets and scan are

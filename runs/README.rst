@@ -175,6 +175,42 @@ the detailed placer after repair at global route.
      - 0
      - 61.5%
      - record_1ghz_r3: all figure checks pass, recorded; audit_1ghz_r1 and checks_1ghz_r1: every other check passes (partial calls); release_b0_1ghz_r1 (clean clone, release bars): SIGNOFF PASS
+   * - ``record_r4``, 900 MHz A0
+     - views, line table of commit 39ab373, loop start points of commit c00becf
+     - +19.8
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 62.0%
+     - record_r4 (clean clone, figure checks): all pass, recorded
+   * - ``record_b0_r5``, 900 MHz B0
+     - ECO of commit 90b6f4c on that A0, GDS
+     - +16.8
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 62.0%
+     - record_b0_r5 (clean clone, all but the timing audits): all pass, recorded
+   * - ``record_1ghz_r4``, 1 GHz A0
+     - views (commit c00becf)
+     - +22.6
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 61.4%
+     - record_1ghz_r4 (clean clone, all but the timing audits): all pass, recorded
+   * - ``record_b0_1ghz_r5``, 1 GHz B0
+     - ECO of commit 90b6f4c on that A0, GDS
+     - +18.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 61.4%
+     - record_b0_1ghz_r5 (clean clone, all but the timing audits): all pass but ``equiv``, which left 19 registers undecided; figures recorded
 
 Stage times and memory
 ----------------------
@@ -331,6 +367,11 @@ Other records
 - ``part_1ghz.rst``: the timing audits and the other checks of the 1 GHz
   layouts as partial calls (audit_1ghz_r1, checks_1ghz_r1), and their own
   checks.
+- ``mend_r3.rst``: a miss right behind a barrier, laid out at both grades:
+  the loop before the mend with the new start points (loop_r2), the first
+  layouts and the ECO's loop margin (mend_r3), the ECO planner's wrong net,
+  and the figure records of the four new layouts (record_r4,
+  record_1ghz_r4, record_b0_r5, record_b0_1ghz_r5).
 - ci_r13, ci_r14 and ci_r15: ``make ci`` (``.ci/run``) from clean clones of
   commits 0e25900, 816deaa and cb566d5 with an empty HOME: ``ci: 8 passed,
   0 failed`` in 8 min 16 s, 10 min 3 s and 9 min 26 s.

@@ -12,7 +12,7 @@ revisions: A0, and B0, which adds pair mode by an ECO on the routed A0 layout.
 
 ![placement of the 900 MHz A0 by unit](doc/layout.png)
 
-The placement of the 900 MHz A0 (run `record_r3`), routing and supplies hidden: the
+The placement of the 900 MHz A0 (run `record_r4`), routing and supplies hidden: the
 line-buffer SRAMs (dark red) and FIFO SRAMs (dark green) in two pairs of
 columns, the write path (yellow) in the north-west, the open-line table
 (green) between and east of the columns, the closed lists (cyan) in the
@@ -26,16 +26,14 @@ The block comes in two speed grades with the same outline, pins, SRAMs and
 function: the 900 MHz part and the 1 GHz grade, with `clk_core` at 1.0 ns
 and every other target unchanged. Each grade has A0 and its B0 ECO. All four
 layouts build from today's tree: A0 at both grades with the open-line
-table's miss rule and the flow's loop margin of commit 609ab89, B0 with the
-ECO of commit 077bf8a (at 1 GHz the same layout as 609ab89's ECO, byte for
-byte).
+table's miss rule of commit 39ab373 and the loop start points of commit
+c00becf, B0 with the ECO of commit 90b6f4c.
 
-The sign-off figures of all four come from runs `record_r3` (900 MHz) and
-`record_1ghz_r3` (1 GHz), which signed off the figure checks (bench, size,
-placement, power, ir, slack, electrical, routing, frozen, goals) from clean
-clones and wrote `runs/signoff.csv`; the whole sign-offs with the release
-bars are runs `release_r7` (900 MHz), `release_1ghz_r1` (1 GHz A0) and
-`release_b0_1ghz_r1` (1 GHz B0). Per-clock slack (`make clock-slack`),
+The sign-off figures of A0 come from runs `record_r4` (900 MHz) and
+`record_1ghz_r4` (1 GHz), and those of B0 from `record_b0_r5` and
+`record_b0_1ghz_r5`: partial sign-off calls from clean clones that wrote
+`runs/signoff.csv` (`runs/mend_r3.rst`). The whole sign-offs with the
+release bars are listed under Status. Per-clock slack (`make clock-slack`),
 thresholds and leakage (`make threshold-report`), IR (`make layout-ir`) and
 cell counts (`make layout-counts`) are read from the same runs. Loop slack
 is our own report on the extracted wires at SS (`make loop-slack`), marked
@@ -49,106 +47,89 @@ power is the 1.5 mW each that the specification gives.
 
 | target | specification | 900 MHz A0 | 900 MHz B0 | 1 GHz A0 | 1 GHz B0 |
 |---|---|---|---|---|---|
-| `clk_core` setup, SS, 5% OCV, 35 ps uncertainty | 900 MHz (1.0 GHz for the 1 GHz grade), slack at least 0 | +25.1 ps | +25.1 ps | +30.6 ps | +30.2 ps |
-| `clk_pcie` setup, SS | 1.0 GHz, slack at least 0 | +103.7 ps | +103.7 ps | +77.9 ps | +77.8 ps |
-| hold at FF, 8 ps uncertainty, `clk_core` | slack at least 0; the block keeps 6 ps for flat timing at the top | +13.1 ps functional, +7.5 ps scan | +12.8 ps functional, +8.7 ps scan | +7.6 ps functional, +9.4 ps scan | +9.0 ps functional, +9.4 ps scan |
-| hold at FF, `clk_pcie` | as above | +10.4 ps functional (estimate: an egress FIFO SRAM read address), +11.5 ps scan | +10.5 ps functional (estimate: the same SRAM pin), +11.5 ps scan | +8.1 ps functional, +10.3 ps scan | +8.0 ps functional, +10.3 ps scan |
-| loop slack kept for B0 | at least 30 ps at SS | 67.4 ps (flow) | 51.4 ps (flow) | 61.0 ps (flow) | 53.5 ps (flow) |
+| `clk_core` setup, SS, 5% OCV, 35 ps uncertainty | 900 MHz (1.0 GHz for the 1 GHz grade), slack at least 0 | +28.7 ps | +27.0 ps | +31.2 ps | +31.0 ps |
+| `clk_pcie` setup, SS | 1.0 GHz, slack at least 0 | +82.7 ps | +82.7 ps | +156.7 ps | +156.7 ps |
+| hold at FF, 8 ps uncertainty, `clk_core` | slack at least 0; the block keeps 6 ps for flat timing at the top | +9.7 ps functional, +8.7 ps scan | +9.6 ps functional (estimate: a mask SRAM write data pin), +8.9 ps scan | +9.3 ps functional, +7.2 ps scan | +9.3 ps functional, +6.8 ps scan |
+| hold at FF, `clk_pcie` | as above | +10.0 ps functional (estimate: an egress FIFO SRAM read address), +10.5 ps scan | +10.1 ps functional (estimate: the same SRAM pin), +10.5 ps scan | +10.8 ps functional, +12.9 ps scan | +10.8 ps functional, +12.9 ps scan |
+| loop slack kept for B0 | at least 30 ps at SS | 112.1 ps (flow) | 48.1 ps (flow) | 78.2 ps (flow) | 52.3 ps (flow) |
 | scan shift mode | 100 MHz, 2.0 ns port budgets; 32 chains of at most 600 flops | 32 chains of at most 500 flops shift (`make scan-sim`) | the two new flops on existing chains; shift passes through 15,144 flops (`make b0-eco-checks`) | 32 chains of at most 500 flops shift at 1.0 ns | shift passes through 15,144 flops |
 | port budgets, drivers and loads | ingress 500/550 ps, egress 450/400 ps, pass-through 450/400 ps | `sdc`, `constrained` and `exceptions` pass | as A0 | `sdc`, `constrained` and `exceptions` pass (run `audit_1ghz_r1`) | as 1 GHz A0 |
 | throughput | one combinable write per core cycle | `ingress_accept_pct` 100 | 100 | 100 | 100 |
 | outline | die's west and east edges 1.4 times north and south; 52% at the start | die 133.38 x 186.84 um (24,921 um2, limit 24,950), ratio 1.4008; core 129.06 x 180.63 um, 52.0% | frozen, the same | the same die, core, pins and SRAMs; synthesis at 52.0% of the core | frozen, the same |
 | pin sides and layers | ingress and `rxd_in` west, egress and `rxd_out` east, the rest north; signals M1 to M7 | 2,548 pins on their sides (`make check-floorplan`) | frozen, the same | the same 2,548 pins | frozen, the same |
-| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.32% VDD, 1.21% VSS (estimate) | 1.32% VDD, 1.21% VSS (estimate) | 1.37% VDD, 1.26% VSS (estimate) | 1.37% VDD, 1.26% VSS (estimate) |
-| clock pin slew at TT | at most 60 ps | 40.9 ps (flow) | clock tree frozen | 34.2 ps (flow) | clock tree frozen |
-| SLVT share | at most 25% of cells | 3.9% (2,258 of 57,859) | 3.9% (2,264 of 57,971) | 3.4% (1,934 of 56,813) | 3.4% (1,943 of 56,921) |
-| ECO size | at most 150 cells added or moved | — | 113 added, 1 removed, 0 moved; new flops on existing leaves and chains, clock tree frozen | — | 108 added, 1 moved; new flops on existing leaves and chains, clock tree frozen |
-| size | about 49,000 placed cells, 19 SRAMs | 57,878 cells without fill and taps (breakdown in the plan, Measured size) | 57,990 | 56,832 | 56,940 |
-| hold buffers and register output inverters | at most 9,078, half of 1.0's 18,156 | 10,130 (2,193 and 7,937), missed (Status) | 10,132 (2,195 and 7,937) | 10,152 (2,116 and 8,036), missed | 10,155 (2,116 and 8,039) |
-| power, workload at TT | — | 153.62 mW (estimate) | 153.64 mW (estimate) | 163.17 mW (estimate) | 163.19 mW (estimate) |
-| leakage of the logic at TT | — | 55.4 uW, 40.8 uW of it in SLVT cells | 55.5 uW, 40.9 uW SLVT | 44.3 uW, 29.6 uW SLVT | 44.4 uW, 29.7 uW SLVT |
-| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | lines 612 of 612 and branches 255 of 255 covered; 29 of 30 and 20 of 20 mutants caught (survivor 19, `runs/mutants.rst`) | lines 629 of 629 and branches 266 of 266; 29 of 30 and 20 of 20 mutants (survivor 19) | 100% lines and branches; 28 of 30 and 20 of 20 mutants caught (survivors 12 and 19; run `checks_1ghz_r1`) | 100% and 100%; 29 of 30 and 20 of 20 (survivor 19) |
-| DRC, LVS, equivalence, gate-level bench | clean | `drc` (0 violations on 54 of the die's 266 windows), `lvs`, `equiv`, `rtl` and `gatesim` pass | `drc`, `lvs`, `equiv`, `rtl`, `gatesim` and `frozen` pass | `drc`, `lvs`, `equiv`, `rtl` and `gatesim` pass (run `checks_1ghz_r1`) | the same; `equiv` in 421 s |
+| static IR drop | at most 3% per rail, 1.5 mW per SRAM | 1.49% VDD, 1.21% VSS (estimate) | 1.50% VDD, 1.21% VSS (estimate) | 1.65% VDD, 1.26% VSS (estimate) | 1.65% VDD, 1.26% VSS (estimate) |
+| clock pin slew at TT | at most 60 ps | 43.7 ps (flow) | clock tree frozen | 33.7 ps (flow) | clock tree frozen |
+| SLVT share | at most 25% of cells | 2.4% (1,402 of 57,341) | 2.4% (1,405 of 57,456) | 5.3% (3,016 of 56,771) | 5.3% (3,032 of 56,894) |
+| ECO size | at most 150 cells added or moved | — | 116 added, 1 removed, 0 moved; new flops on existing leaves and chains, clock tree frozen | — | 124 added, 1 removed, 0 moved; new flops on existing leaves and chains, clock tree frozen |
+| size | about 49,000 placed cells, 19 SRAMs | 57,360 cells without fill and taps (breakdown in the plan, Measured size) | 57,475 | 56,790 | 56,913 |
+| hold buffers and register output inverters | at most 9,078, half of 1.0's 18,156 | 10,175 (2,274 and 7,901), missed (Status) | 10,181 (2,276 and 7,905) | 10,069 (1,980 and 8,089), missed | 10,072 (1,980 and 8,092) |
+| power, workload at TT | — | 153.52 mW (estimate) | 153.54 mW (estimate) | 163.17 mW (estimate) | 163.19 mW (estimate) |
+| leakage of the logic at TT | — | 33.5 uW, 20.2 uW of it in SLVT cells | 33.6 uW, 20.2 uW SLVT | 62.3 uW, 46.9 uW SLVT | 62.6 uW, 47.1 uW SLVT |
+| coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% lines and branches; 29 of 30 and 20 of 20 mutants caught (survivor 19, `runs/mutants.rst`; run `release_a0_r9`) | 100% and 100%; 29 of 30 and 20 of 20 (survivor 19) | 100% lines and branches; 28 of 30 and 20 of 20 mutants caught (survivors 12 and 19) | 100% and 100%; 29 of 30 and 20 of 20 (survivor 19) |
+| DRC, LVS, equivalence, gate-level bench | clean | `drc` (0 violations on 54 of the die's 266 windows), `lvs`, `equiv`, `rtl` and `gatesim` pass (run `release_a0_r9`) | `drc` (0 violations on 54 of the die's 266 windows), `lvs`, `equiv`, `rtl`, `gatesim` and `frozen` pass (run `record_b0_r5`) | `drc`, `lvs`, `equiv`, `rtl` and `gatesim` pass (run `record_1ghz_r4`) | `drc`, `lvs`, `rtl`, `gatesim` and `frozen` pass; `equiv` left 19 registers undecided (run `record_b0_1ghz_r5`), and `make b0-eco-equiv` proves the ECO in its place (Status) |
 
-Loop slack is measured from the table's registers and from the L-stage
+Loop slack is measured from the table's registers, from the L-stage
 registers that feed every compare (the line address copies, `l_stream` and
-`l_epoch`) to the table's registers, the L-stage registers and the D and L
-clock-gate enables. Measured so on the layouts before the open-line table's
-mend (commit 95ee0c2), the loop kept 65.5 and 64.9 ps at 900 MHz (A0 and B0)
-and 59.6 and 30.0 ps at 1 GHz; the 1 GHz B0's 30.0 ps runs from `l_stream`,
-which the earlier figure, from the table's registers alone, left out (71.0
-and 70.6 ps). The first layout of the mend, without the flow's loop margin,
-kept 23.5 ps at 900 MHz, less than the 30 ps kept for B0; the margin of
-45 ps in setup repair gave the figures above, all at least 30 ps (run
-records `runs/mend_r1.rst`).
+`l_epoch`) and from `order_control`'s marking registers and `list_pending`,
+which feed the miss decision, to the table's registers, the L-stage
+registers and the D and L clock-gate enables. Measured so on release 1.2's
+layouts (commit 172d569), before the line table's mend of commit 39ab373,
+the loop kept 58.9 and 51.4 ps at 900 MHz (A0 and B0) and 61.0 and 48.2 ps
+at 1 GHz (run `loop_r2`). The first 900 MHz B0 of the mend kept 25.3 ps,
+less than the 30 ps kept for B0, until the ECO's repair took the loop as a
+constraint; the figures above are all at least 30 ps (`runs/mend_r3.rst`).
 
 ## Status
 
-Release 1.2 (`RELEASE.rst`) is signed off from commit 172d569: each of the
-four configurations passed its whole sign-off with the release bars from a
-clean clone of that commit (runs `release_r7`, `release_1ghz_r1` and
-`release_b0_1ghz_r1`, and A0 again with its lock check in `release_a0_r8`,
-`runs/release_r7.rst`). The later commits change only
-documents. State by item:
+Release 1.2 (`RELEASE.rst`) is signed off from commit 172d569 (runs
+`release_r7`, `release_1ghz_r1`, `release_b0_1ghz_r1` and `release_a0_r8`,
+`runs/release_r7.rst`). Since then the open-line table's miss rule was
+mended again (a miss right behind a barrier, or at the idle tick, no longer
+evicts an open line), which changes the RTL of both grades, so release 1.3
+is a candidate on four new layouts. State by item:
 
-- 900 MHz A0 and B0: one `make signoff` from a clean clone of commit
-  172d569, with the release bars (run `release_r7`, `runs/release_r7.rst`,
-  2 h 37 min): `SIGNOFF PASS estevan_wce: 29 passed; not applicable: lock,
-  frozen, antenna, rebuilt, levels` and `SIGNOFF PASS estevan_wce_b0: 31
-  passed; not applicable: antenna, rebuilt, levels`, every recorded figure
-  within its bar. A0's `lock` had nothing to compare, since the locked
-  limits were not beside that clone when it started, so A0's whole sign-off
-  ran once more from a clean clone of the same commit with them beside it
-  (`make signoff-a0`, run `release_a0_r8`, 1 h 36 min): `SIGNOFF PASS
-  estevan_wce: 30 passed; not applicable: frozen, antenna, rebuilt,
-  levels`, its `lock` check passed.
-- 900 MHz own checks on the same layouts: scan shift through every chain,
-  the X check at 1.111 ns, the floorplan check and B0's ECO checks run
-  inside `make signoff` (run `release_r7`); `make b0-traces` (0 of 12 runs
-  differ), `make routed-equiv` and `make b0-eco-equiv` (each equal, and each
-  copy with one gate changed found different) ran on the layouts of run
-  `record_r3`, which are the same files.
-- 1 GHz A0 and B0: every sign-off check has run on these layouts and
-  passed, in three partial calls for each: the figure checks, recorded (run
-  `record_1ghz_r3`), the timing audits (run `audit_1ghz_r1`) and the rest
-  (run `checks_1ghz_r1`, `runs/part_1ghz.rst`). A partial call signs nothing
-  off. The 1 GHz A0 then passed its whole sign-off with the release bars,
-  `make signoff-a0 GRADE=1ghz` from a clean clone of commit 172d569 (run
-  `release_1ghz_r1`, `runs/release_r7.rst`, 1 h 28 min): `SIGNOFF PASS
-  estevan_wce_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt,
-  levels`. The 1 GHz B0 passed its whole sign-off with the release bars,
-  `make signoff-b0 GRADE=1ghz` from a clean clone of the same commit (run
-  `release_b0_1ghz_r1`, 1 h 1 min): `SIGNOFF PASS estevan_wce_b0_1ghz: 31
-  passed; not applicable: antenna, rebuilt, levels`. Scan shift, the X check
-  at 1.0 ns, the floorplan check and B0's ECO checks passed inside these
-  runs and the record run, and `make b0-traces`
-  (0 of 12 runs differ), `routed-equiv` and `b0-eco-equiv` (each equal, each
-  bad copy different) with `GRADE=1ghz` in its clone.
-- Hand-off folders of all four layouts, every port within 0.001 ps of the
-  project's constraints per corner, the two grades' abstracts the same and a
-  moved pin refused (runs `handoff_r8` and `handoff_1ghz_r3`,
-  `runs/handoff_r8.rst`).
-- `make ci`: `ci: 8 passed, 0 failed` from a clean clone with an empty HOME,
-  of commit 0e25900 in 8 min 16 s (run `ci_r13`), of commit 816deaa in
-  10 min 3 s (run `ci_r14`) and of commit cb566d5 in 9 min 26 s (run
-  `ci_r15`); the later commits change only documents.
+- Function: review case (d) of the testbench fails on the old line table
+  and passes on the new one, for A0 and for B0 with `PAIR` at 0 and 1;
+  `make bench` (12 runs), `make b0-bench` (19 runs) and `make b0-traces`
+  (0 of 12 runs differ) pass, and so does `make model` (commit 308ec77).
+- Sign-off checks other than the timing audits (exceptions, clocks,
+  constrained, sdc) passed on the 1 GHz A0 and the 900 MHz B0 in partial
+  calls (runs `record_1ghz_r4` and `record_b0_r5`), and on the 1 GHz B0 all
+  of them but `equiv` (run `record_b0_1ghz_r5`); the figure checks passed on
+  the 900 MHz A0 (run `record_r4`). A partial call signs nothing off.
+- Release bars: no whole sign-off of the four new layouts has passed yet.
+  On the 1 GHz B0, sign-off's `equiv` ended undecided after 52 minutes on 19
+  pending-count registers (run `record_b0_1ghz_r5`, beside another run),
+  as it once did on release 1.2's first 1 GHz B0, which the same check
+  then proved in 421 s. Its own two-step equivalence stands in until a
+  whole run decides it: `make b0-eco-equiv GRADE=1ghz` finds the ECO's
+  routed netlist equal to the B0 synthesis and that equal to the B0 RTL,
+  and a copy with one gate changed different.
+- Own checks: scan shift, the X check and the floorplan check passed inside
+  the record runs at both grades, and B0's ECO checks (scan shift through
+  15,144 flops, X check) on both B0s. `make routed-equiv`, `make b0-eco-equiv` (each
+  equal, each copy with one gate changed different) and `make b0-traces` (0
+  of 12 runs differ) passed at both grades on the layouts of runs
+  `record_b0_r5` and `record_b0_1ghz_r5`.
+- `make ci`: `ci: 8 passed, 0 failed` from a clean clone of commit cb566d5
+  (run `ci_r15`), before the mend; not yet run on the mended tree.
 - `make rebuild-check` compares with release 1.1's layouts and holds only for
   the sources of commit 95ee0c2 and earlier; it is outside `make signoff`
   and CI.
 
 Still open or weak:
 
-- Hold buffers and register output inverters: 10,130 at 900 MHz and 10,152
-  on the 1 GHz A0, against the target of 9,078. The 7,937 inverters are
+- Hold buffers and register output inverters: 10,175 at 900 MHz and 10,069
+  on the 1 GHz A0, against the target of 9,078. The 7,901 inverters are
   structural: SDFH has only QN, sign-off's `equiv` and `rtl` pair registers
   by stored value, so no register may store the complement, and the logic
   already takes QN wherever the complement serves. A layout whose registers
   stored the complement (3,392 inverters fewer) failed both checks
   (`runs/area_r2.rst`).
-- Size: 57,878 cells against the 49,000 planned (limit 98,000), with 15,142
-  scan flops, their 7,937 output inverters and 2,193 hold cells.
+- Size: 57,360 cells against the 49,000 planned (limit 98,000), with 15,142
+  scan flops, their 7,901 output inverters and 2,274 hold cells.
 - Mutant 12 (the early core reset held off) escapes the testbench on the
-  1 GHz A0 (run `checks_1ghz_r1`, `runs/part_1ghz.rst`) and is caught only by
+  1 GHz A0 (runs `checks_1ghz_r1` and `record_1ghz_r4`, `runs/part_1ghz.rst`) and is caught only by
   `make reset-seeds GRADE=1ghz` (`runs/mutants.rst`).
 - After the two random PCIe-domain resets of `reset_pcie`, up to 105 packets
   have no sign of being processed, so the first counter read after them
@@ -162,10 +143,18 @@ Still open or weak:
   against the B0 RTL in one step; `make b0-eco-equiv` proves it in two,
   through the B0 synthesis netlist, and sees a netlist with one gate changed
   fail, and sign-off's `equiv` proves it against the synthesis.
+- The B0 ECO planner proves each layout net that it taps, but it still
+  decides by random patterns which loads of a changed kept net keep the old
+  function, and its own final check (`ECO VERIFY`) compares on random
+  patterns. On the new layouts that check passed an ECO with a wrong net,
+  which sign-off's `rtl` check found (`runs/mend_r3.rst`); sign-off's `rtl`
+  and `equiv` checks are what prove a B0.
+- The 1 GHz B0 keeps 6.8 ps of scan hold at FF (`scan_in[18]` into
+  `d_data[176]`), close to the 6 ps kept for the top.
 - Sign-off's `rtl` check rests some compare points on random cycles rather
   than a proof, and its DRC deck runs on a sample of the die's windows
   (129 of 49,795 compare points on 20,000 random cycles, and 54 of 266
-  windows, run `release_r7`).
+  windows, run `release_a0_r9`).
 
 ## Documents
 
