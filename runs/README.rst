@@ -183,7 +183,7 @@ the detailed placer after repair at global route.
      - 0
      - 0
      - 62.0%
-     - record_r4 (clean clone, figure checks): all pass, recorded
+     - record_r4 (clean clone, figure checks): all pass, recorded; release_a0_r9 (clean clone, release bars, lock compared): SIGNOFF PASS
    * - ``record_b0_r5``, 900 MHz B0
      - ECO of commit 90b6f4c on that A0, GDS
      - +16.8
@@ -372,6 +372,9 @@ Other records
   layouts and the ECO's loop margin (mend_r3), the ECO planner's wrong net,
   and the figure records of the four new layouts (record_r4,
   record_1ghz_r4, record_b0_r5, record_b0_1ghz_r5).
-- ci_r13, ci_r14 and ci_r15: ``make ci`` (``.ci/run``) from clean clones of
-  commits 0e25900, 816deaa and cb566d5 with an empty HOME: ``ci: 8 passed,
-  0 failed`` in 8 min 16 s, 10 min 3 s and 9 min 26 s.
+- ``release_r9.rst``: the whole sign-offs with the release bars of the new
+  900 MHz layouts from clean clones (release_a0_r9, release_b0_r9).
+- ci_r13, ci_r14, ci_r15 and ci_r16: ``make ci`` (``.ci/run``) from clean
+  clones of commits 0e25900, 816deaa, cb566d5 and 75f1d79 with an empty
+  HOME: ``ci: 8 passed, 0 failed`` in 8 min 16 s, 10 min 3 s, 9 min 26 s
+  and 9 min 42 s.

@@ -191,3 +191,16 @@ both grades.
 Not run in these runs: the timing audits (exceptions, clocks, constrained,
 sdc), lock and record, and on the 900 MHz A0 every check but the figure
 checks. They belong to the whole sign-offs with the release bars.
+
+Run equiv_b0_1ghz_r6: the 1 GHz B0's equivalence alone
+-------------------------------------------------------
+
+``signoff run signoff/estevan_wce_b0_1ghz.toml --only equiv`` in the clone
+of record_b0_1ghz_r5, from 01:16 UTC beside run release_a0_r9's timing
+audits, ended as before::
+
+    ERROR equiv        5 of 6 items passed, 1956 s
+            error registers: 19 of 15144 registers' next states are undecided: u_write_path.u_order_control.pending_count[20][1], ...
+
+The item stands in ``signoff/pending`` as a tool item, with ``make
+b0-eco-equiv GRADE=1ghz`` in its place.

@@ -1,0 +1,33 @@
+Runs release_a0_r9 and release_b0_r9: the new 900 MHz layouts with the release bars
+===================================================================================
+
+Each run cloned the tree into an empty folder, with an empty build folder,
+an empty HOME and the locked limits beside the clone, and called one make
+target at eight threads (four for the ECO), which builds every stage to GDS,
+runs the whole sign-off with the release bars and then the project's own
+checks. One whole sign-off ran at a time.
+
+Run release_a0_r9: 900 MHz A0
+-----------------------------
+
+``make signoff-a0`` from commit 442357a, from 00:23:39 to 01:46:51 UTC on
+2026-12-24 (1 h 23 min), exit code 0. Beside it ran the B0 record runs of
+``runs/mend_r3.rst``, CI run ci_r16 and an equivalence call on the 1 GHz B0.
+The timing audits took most of it::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 557 s
+            note: not a full proof: 129 of 49795 compare points rest on 20000 random cycles (u_write_path.u_order_control.pending_count[0][0], ...)
+    PASS  mutants      2 of 2 items passed, 558 s
+    PASS  exceptions   3 of 3 items passed, 4607 s
+    PASS  sdc          21 of 21 items passed, 4609 s
+    PASS  record       19 of 19 items passed, 0 s
+
+    SIGNOFF PASS estevan_wce: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Own checks in the same call: ``SCAN PASS`` (660 shift cycles), ``XCHECK
+PASS`` (1,880 core and 2,090 PCIe cycles judged at 1.111 ns, 0 unknown
+samples), ``PASS floorplan: 0 checks failed``, and ``PASS thresholds``
+(SLVT 1,402 of 57,341 cells, 2.4%). Its ``final.def`` and ``final.v`` are
+the same byte for byte as those of runs record_r4 and record_b0_r5
+(SHA-256 18cd84898f99d880... and 4a9be6e72ad689e4...).

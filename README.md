@@ -97,22 +97,29 @@ is a candidate on four new layouts. State by item:
   calls (runs `record_1ghz_r4` and `record_b0_r5`), and on the 1 GHz B0 all
   of them but `equiv` (run `record_b0_1ghz_r5`); the figure checks passed on
   the 900 MHz A0 (run `record_r4`). A partial call signs nothing off.
-- Release bars: no whole sign-off of the four new layouts has passed yet.
-  On the 1 GHz B0, sign-off's `equiv` ended undecided after 52 minutes on 19
-  pending-count registers (run `record_b0_1ghz_r5`, beside another run),
-  as it once did on release 1.2's first 1 GHz B0, which the same check
-  then proved in 421 s. Its own two-step equivalence stands in until a
-  whole run decides it: `make b0-eco-equiv GRADE=1ghz` finds the ECO's
-  routed netlist equal to the B0 synthesis and that equal to the B0 RTL,
-  and a copy with one gate changed different.
+- 900 MHz A0: `make signoff-a0` from a clean clone of commit 442357a with
+  the locked limits beside it (run `release_a0_r9`, `runs/release_r9.rst`,
+  1 h 23 min): `SIGNOFF PASS estevan_wce: 30 passed; not applicable:
+  frozen, antenna, rebuilt, levels`, its `lock` check passed.
+- 900 MHz B0, 1 GHz A0 and 1 GHz B0: no whole sign-off with the release
+  bars has ended on the new layouts.
+- 1 GHz B0, `equiv`: sign-off's equivalence check leaves 19 bits of the
+  order control's pending counts undecided, after 3,144 s beside another
+  run (`record_b0_1ghz_r5`) and after 1,956 s alone (`equiv_b0_1ghz_r6`),
+  as it did on release 1.2's first 1 GHz B0. The item stands in
+  `signoff/pending` as a tool item, so that configuration can reach
+  `SIGNOFF OPEN` at best, not `SIGNOFF PASS`. Our own two-step equivalence
+  stands in: `make b0-eco-equiv GRADE=1ghz` finds the ECO's routed netlist
+  equal to the B0 synthesis and that equal to the B0 RTL, and a copy with
+  one gate changed different; sign-off's `rtl` check passes.
 - Own checks: scan shift, the X check and the floorplan check passed inside
   the record runs at both grades, and B0's ECO checks (scan shift through
   15,144 flops, X check) on both B0s. `make routed-equiv`, `make b0-eco-equiv` (each
   equal, each copy with one gate changed different) and `make b0-traces` (0
   of 12 runs differ) passed at both grades on the layouts of runs
   `record_b0_r5` and `record_b0_1ghz_r5`.
-- `make ci`: `ci: 8 passed, 0 failed` from a clean clone of commit cb566d5
-  (run `ci_r15`), before the mend; not yet run on the mended tree.
+- `make ci`: `ci: 8 passed, 0 failed` from a clean clone of commit 75f1d79
+  with an empty HOME in 9 min 42 s (run `ci_r16`).
 - `make rebuild-check` compares with release 1.1's layouts and holds only for
   the sources of commit 95ee0c2 and earlier; it is outside `make signoff`
   and CI.
