@@ -192,7 +192,7 @@ the detailed placer after repair at global route.
      - 0
      - 0
      - 62.0%
-     - record_b0_r5 (clean clone, all but the timing audits): all pass, recorded
+     - record_b0_r5 (clean clone, all but the timing audits): all pass, recorded; release_b0_r9 (clean clone, release bars): SIGNOFF PASS
    * - ``record_1ghz_r4``, 1 GHz A0
      - views (commit c00becf)
      - +22.6

@@ -31,3 +31,28 @@ samples), ``PASS floorplan: 0 checks failed``, and ``PASS thresholds``
 (SLVT 1,402 of 57,341 cells, 2.4%). Its ``final.def`` and ``final.v`` are
 the same byte for byte as those of runs record_r4 and record_b0_r5
 (SHA-256 18cd84898f99d880... and 4a9be6e72ad689e4...).
+
+Run release_b0_r9: 900 MHz B0
+-----------------------------
+
+``make signoff-b0`` from commit 75f1d79, from 01:46:51 to 02:30:42 UTC on
+2026-12-24 (44 min), exit code 0, with nothing else running but an
+equivalence call that ended at 01:49. It built A0 again, the B0 synthesis
+and the ECO (the planner refused ``_039851_`` for ``decrement_list_bit0`` as
+in record_b0_r5, 116 cells added, ``ECO VERIFY PASS``, loop 48.1 ps), then
+the sign-off::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 239 s
+    PASS  equiv        6 of 6 items passed, 444 s
+    PASS  rtl          7 of 7 items passed, 592 s
+    PASS  exceptions   3 of 3 items passed, 1836 s
+    PASS  record       20 of 20 items passed, 0 s
+
+    SIGNOFF PASS estevan_wce_b0: 31 passed; not applicable: antenna, rebuilt, levels
+
+B0's own checks in the same call: ``SCAN PASS`` on the ECO's netlist,
+``XCHECK PASS`` on the B0 sources (1,880 core and 2,090 PCIe cycles judged,
+0 unknown samples) and ``PASS thresholds`` (SLVT 1,405 of 57,456 cells,
+2.4%). Its ECO ``final.def`` and ``final.v`` are the same byte for byte as
+record_b0_r5's (SHA-256 9d9225c173938099... and d40ee5d08aadb6e5...).

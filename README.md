@@ -101,8 +101,12 @@ is a candidate on four new layouts. State by item:
   the locked limits beside it (run `release_a0_r9`, `runs/release_r9.rst`,
   1 h 23 min): `SIGNOFF PASS estevan_wce: 30 passed; not applicable:
   frozen, antenna, rebuilt, levels`, its `lock` check passed.
-- 900 MHz B0, 1 GHz A0 and 1 GHz B0: no whole sign-off with the release
-  bars has ended on the new layouts.
+- 900 MHz B0: `make signoff-b0` from a clean clone of commit 75f1d79 (run
+  `release_b0_r9`, 44 min): `SIGNOFF PASS estevan_wce_b0: 31 passed; not
+  applicable: antenna, rebuilt, levels`; its ECO equals record_b0_r5's byte
+  for byte.
+- 1 GHz A0 and 1 GHz B0: no whole sign-off with the release bars has ended
+  on the new layouts.
 - 1 GHz B0, `equiv`: sign-off's equivalence check leaves 19 bits of the
   order control's pending counts undecided, after 3,144 s beside another
   run (`record_b0_1ghz_r5`) and after 1,956 s alone (`equiv_b0_1ghz_r6`),
