@@ -1,5 +1,5 @@
-Runs release_a0_r9 and release_b0_r9: the new 900 MHz layouts with the release bars
-===================================================================================
+Runs release_a0_r9, release_b0_r9 and release_1ghz_r2: the new layouts with the release bars
+============================================================================================
 
 Each run cloned the tree into an empty folder, with an empty build folder,
 an empty HOME and the locked limits beside the clone, and called one make
@@ -56,3 +56,16 @@ B0's own checks in the same call: ``SCAN PASS`` on the ECO's netlist,
 0 unknown samples) and ``PASS thresholds`` (SLVT 1,405 of 57,456 cells,
 2.4%). Its ECO ``final.def`` and ``final.v`` are the same byte for byte as
 record_b0_r5's (SHA-256 9d9225c173938099... and d40ee5d08aadb6e5...).
+
+Run release_1ghz_r2: 1 GHz A0, stopped
+--------------------------------------
+
+``make signoff-a0 GRADE=1ghz`` from commit 75f1d79 started at 02:30:42 UTC
+and its sign-off at 02:34. It was stopped at 04:20, with no other run
+beside it, to end the working session. By then 23 checks had passed (lock,
+placement, size, structure, design, grid, macros, bench, coverage,
+crossings, equiv, lvs, electrical, parasitics, corners, slack, gatesim, drc,
+routing, mutants, power, ir, rtl); exceptions, clocks, constrained and sdc
+had not ended after 1 h 46 min, and goals, faults and record had not run.
+The 1 GHz A0 is not signed off with the release bars, and neither is the
+1 GHz B0, whose whole run did not start.

@@ -91,7 +91,9 @@ is a candidate on four new layouts. State by item:
 - Function: review case (d) of the testbench fails on the old line table
   and passes on the new one, for A0 and for B0 with `PAIR` at 0 and 1;
   `make bench` (12 runs), `make b0-bench` (19 runs) and `make b0-traces`
-  (0 of 12 runs differ) pass, and so does `make model` (commit 308ec77).
+  (0 of 12 runs differ) pass (commit 308ec77), and so does `make model`
+  (lstage 647,680 and 115,140 states, messages 1,234,890 and 701,078), whose
+  L-stage model asserts the new rule.
 - Sign-off checks other than the timing audits (exceptions, clocks,
   constrained, sdc) passed on the 1 GHz A0 and the 900 MHz B0 in partial
   calls (runs `record_1ghz_r4` and `record_b0_r5`), and on the 1 GHz B0 all
@@ -105,8 +107,13 @@ is a candidate on four new layouts. State by item:
   `release_b0_r9`, 44 min): `SIGNOFF PASS estevan_wce_b0: 31 passed; not
   applicable: antenna, rebuilt, levels`; its ECO equals record_b0_r5's byte
   for byte.
-- 1 GHz A0 and 1 GHz B0: no whole sign-off with the release bars has ended
-  on the new layouts.
+- 1 GHz A0: not signed off with the release bars. `make signoff-a0
+  GRADE=1ghz` from a clean clone of commit 75f1d79 (run `release_1ghz_r2`)
+  was stopped at 04:20 UTC, 1 h 46 min after its sign-off started, with 23
+  checks passed (lock included) and the timing audits (exceptions, clocks,
+  constrained, sdc), goals, faults and record not ended.
+- 1 GHz B0: no whole sign-off with the release bars has run on the new
+  layout.
 - 1 GHz B0, `equiv`: sign-off's equivalence check leaves 19 bits of the
   order control's pending counts undecided, after 3,144 s beside another
   run (`record_b0_1ghz_r5`) and after 1,956 s alone (`equiv_b0_1ghz_r6`),
@@ -118,8 +125,8 @@ is a candidate on four new layouts. State by item:
   one gate changed different; sign-off's `rtl` check passes.
 - Own checks: scan shift, the X check and the floorplan check passed inside
   the record runs at both grades, and B0's ECO checks (scan shift through
-  15,144 flops, X check) on both B0s. `make routed-equiv`, `make b0-eco-equiv` (each
-  equal, each copy with one gate changed different) and `make b0-traces` (0
+  15,144 flops, X check) on both B0s. `make routed-equiv`, `make
+  b0-eco-equiv` (each equal, each copy with one gate changed different) and `make b0-traces` (0
   of 12 runs differ) passed at both grades on the layouts of runs
   `record_b0_r5` and `record_b0_1ghz_r5`.
 - `make ci`: `ci: 8 passed, 0 failed` from a clean clone of commit 75f1d79
