@@ -202,5 +202,5 @@ audits, ended as before::
     ERROR equiv        5 of 6 items passed, 1956 s
             error registers: 19 of 15144 registers' next states are undecided: u_write_path.u_order_control.pending_count[20][1], ...
 
-The item stands in ``signoff/pending`` as a tool item, with ``make
+The item stands in ``tb/pending`` as a tool item, with ``make
 b0-eco-equiv GRADE=1ghz`` in its place.

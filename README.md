@@ -118,7 +118,7 @@ is a candidate on four new layouts. State by item:
   order control's pending counts undecided, after 3,144 s beside another
   run (`record_b0_1ghz_r5`) and after 1,956 s alone (`equiv_b0_1ghz_r6`),
   as it did on release 1.2's first 1 GHz B0. The item stands in
-  `signoff/pending` as a tool item, so that configuration can reach
+  `tb/pending` as a tool item, so that configuration can reach
   `SIGNOFF OPEN` at best, not `SIGNOFF PASS`. Our own two-step equivalence
   stands in: `make b0-eco-equiv GRADE=1ghz` finds the ECO's routed netlist
   equal to the B0 synthesis and that equal to the B0 RTL, and a copy with
