@@ -151,7 +151,7 @@ These cases were raised against the plan for the 1 GHz grade.
    * - G1
      - An RTL or flow change made for 1 GHz rebuilds the released 900 MHz part differently.
      - serious
-     - Both grades build from one RTL and one set of layout settings, and a grade's own settings live in its own file. A change to the shared sources is laid out, given its B0 ECO and signed off at both grades, as the line table's miss rule and the loop margin were.
+     - Both grades build from one RTL and one set of layout settings, and a grade's own settings live in its own file. A change to the shared sources is laid out, given its B0 ECO and taken through sign-off at both grades, as the line table's miss rule and the loop margin were (the 1 GHz B0's ``equiv`` check stays open as a tool item; README, Status).
      - ``make rebuild-check`` held the 900 MHz part to release 1.1's hashes up to commit 95ee0c2 (runs rebuild_900 and handoff_r7); runs mend_r1 and mend_r2 at both grades
    * - G2
      - B0 fails at 1 GHz once A0 is routed, and the routed A0 can't be given back.

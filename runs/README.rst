@@ -201,7 +201,7 @@ the detailed placer after repair at global route.
      - 0
      - 0
      - 61.4%
-     - record_1ghz_r4 (clean clone, all but the timing audits): all pass, recorded; release_1ghz_r2 (clean clone, release bars): stopped in the timing audits with 23 checks passed
+     - record_1ghz_r4 (clean clone, all but the timing audits): all pass, recorded; release_1ghz_r2 (clean clone, release bars): stopped in the timing audits with 23 checks passed; release_1ghz_r3 (clean clone, release bars): SIGNOFF PASS
    * - ``record_b0_1ghz_r5``, 1 GHz B0
      - ECO of commit 90b6f4c on that A0, GDS
      - +18.1
@@ -210,7 +210,7 @@ the detailed placer after repair at global route.
      - 0
      - 0
      - 61.4%
-     - record_b0_1ghz_r5 (clean clone, all but the timing audits): all pass but ``equiv``, which left 19 registers undecided; figures recorded
+     - record_b0_1ghz_r5 (clean clone, all but the timing audits): all pass but ``equiv``, which left 19 registers undecided; figures recorded; release_b0_1ghz_r2 (clean clone, release bars): SIGNOFF FAIL, 30 passed, ``equiv`` the same 19 registers undecided (a tool item)
 
 Stage times and memory
 ----------------------
@@ -373,8 +373,8 @@ Other records
   and the figure records of the four new layouts (record_r4,
   record_1ghz_r4, record_b0_r5, record_b0_1ghz_r5).
 - ``release_r9.rst``: the whole sign-offs with the release bars of the new
-  layouts from clean clones (release_a0_r9, release_b0_r9, and
-  release_1ghz_r2, stopped).
+  layouts from clean clones (release_a0_r9, release_b0_r9, release_1ghz_r2,
+  stopped, release_1ghz_r3 and release_b0_1ghz_r2).
 - ci_r13 to ci_r17: ``make ci`` (``.ci/run``) from clean clones of commits
   0e25900, 816deaa, cb566d5, 75f1d79 and c0273ab with an empty HOME:
   ``ci: 8 passed, 0 failed`` in 8 min 16 s, 10 min 3 s, 9 min 26 s, 9 min

@@ -53,7 +53,7 @@ power is the 1.5 mW each that the specification gives.
 | hold at FF, `clk_pcie` | as above | +10.0 ps functional (estimate: an egress FIFO SRAM read address), +10.5 ps scan | +10.1 ps functional (estimate: the same SRAM pin), +10.5 ps scan | +10.8 ps functional, +12.9 ps scan | +10.8 ps functional, +12.9 ps scan |
 | loop slack kept for B0 | at least 30 ps at SS | 112.1 ps (flow) | 48.1 ps (flow) | 78.2 ps (flow) | 52.3 ps (flow) |
 | scan shift mode | 100 MHz, 2.0 ns port budgets; 32 chains of at most 600 flops | 32 chains of at most 500 flops shift (`make scan-sim`) | the two new flops on existing chains; shift passes through 15,144 flops (`make b0-eco-checks`) | 32 chains of at most 500 flops shift at 1.0 ns | shift passes through 15,144 flops |
-| port budgets, drivers and loads | ingress 500/550 ps, egress 450/400 ps, pass-through 450/400 ps | `sdc`, `constrained` and `exceptions` pass | as A0 | `sdc`, `constrained` and `exceptions` pass (run `audit_1ghz_r1`) | as 1 GHz A0 |
+| port budgets, drivers and loads | ingress 500/550 ps, egress 450/400 ps, pass-through 450/400 ps | `sdc`, `constrained` and `exceptions` pass | as A0 | `sdc`, `constrained` and `exceptions` pass (run `release_1ghz_r3`) | as 1 GHz A0 (run `release_b0_1ghz_r2`) |
 | throughput | one combinable write per core cycle | `ingress_accept_pct` 100 | 100 | 100 | 100 |
 | outline | die's west and east edges 1.4 times north and south; 52% at the start | die 133.38 x 186.84 um (24,921 um2, limit 24,950), ratio 1.4008; core 129.06 x 180.63 um, 52.0% | frozen, the same | the same die, core, pins and SRAMs; synthesis at 52.0% of the core | frozen, the same |
 | pin sides and layers | ingress and `rxd_in` west, egress and `rxd_out` east, the rest north; signals M1 to M7 | 2,548 pins on their sides (`make check-floorplan`) | frozen, the same | the same 2,548 pins | frozen, the same |
@@ -66,7 +66,7 @@ power is the 1.5 mW each that the specification gives.
 | power, workload at TT | — | 153.52 mW (estimate) | 153.54 mW (estimate) | 163.17 mW (estimate) | 163.19 mW (estimate) |
 | leakage of the logic at TT | — | 33.5 uW, 20.2 uW of it in SLVT cells | 33.6 uW, 20.2 uW SLVT | 62.3 uW, 46.9 uW SLVT | 62.6 uW, 47.1 uW SLVT |
 | coverage and mutants | 90% lines and branches; 85% of 30 and 70% of 20 mutants | 100% lines and branches; 29 of 30 and 20 of 20 mutants caught (survivor 19, `runs/mutants.rst`; run `release_a0_r9`) | 100% and 100%; 29 of 30 and 20 of 20 (survivor 19) | 100% lines and branches; 28 of 30 and 20 of 20 mutants caught (survivors 12 and 19) | 100% and 100%; 29 of 30 and 20 of 20 (survivor 19) |
-| DRC, LVS, equivalence, gate-level bench | clean | `drc` (0 violations on 54 of the die's 266 windows), `lvs`, `equiv`, `rtl` and `gatesim` pass (run `release_a0_r9`) | `drc` (0 violations on 54 of the die's 266 windows), `lvs`, `equiv`, `rtl`, `gatesim` and `frozen` pass (run `record_b0_r5`) | `drc`, `lvs`, `equiv`, `rtl` and `gatesim` pass (run `record_1ghz_r4`) | `drc`, `lvs`, `rtl`, `gatesim` and `frozen` pass; `equiv` left 19 registers undecided (run `record_b0_1ghz_r5`), and `make b0-eco-equiv` proves the ECO in its place (Status) |
+| DRC, LVS, equivalence, gate-level bench | clean | `drc` (0 violations on 54 of the die's 266 windows), `lvs`, `equiv`, `rtl` and `gatesim` pass (run `release_a0_r9`) | `drc` (0 violations on 54 of the die's 266 windows), `lvs`, `equiv`, `rtl`, `gatesim` and `frozen` pass (run `release_b0_r9`) | `drc` (0 violations on 54 of the die's 266 windows), `lvs`, `equiv`, `rtl` and `gatesim` pass (run `release_1ghz_r3`) | `drc`, `lvs`, `rtl`, `gatesim` and `frozen` pass; `equiv` left 19 registers undecided (runs `record_b0_1ghz_r5` and `release_b0_1ghz_r2`), and `make b0-eco-equiv` proves the ECO in its place (Status) |
 
 Loop slack is measured from the table's registers, from the L-stage
 registers that feed every compare (the line address copies, `l_stream` and
@@ -86,7 +86,9 @@ Release 1.2 (`RELEASE.rst`) is signed off from commit 172d569 (runs
 `runs/release_r7.rst`). Since then the open-line table's miss rule was
 mended again (a miss right behind a barrier, or at the idle tick, no longer
 evicts an open line), which changes the RTL of both grades, so release 1.3
-is a candidate on four new layouts. State by item:
+stands on four new layouts. Three of them are signed off with the release
+bars; the 1 GHz B0 passed every check but `equiv`, which sign-off's solver
+leaves undecided (a tool item, below). State by item:
 
 - Function: review case (d) of the testbench fails on the old line table
   and passes on the new one, for A0 and for B0 with `PAIR` at 0 and 1;
@@ -94,11 +96,6 @@ is a candidate on four new layouts. State by item:
   (0 of 12 runs differ) pass (commit 308ec77), and so does `make model`
   (lstage 647,680 and 115,140 states, messages 1,234,890 and 701,078), whose
   L-stage model asserts the new rule.
-- Sign-off checks other than the timing audits (exceptions, clocks,
-  constrained, sdc) passed on the 1 GHz A0 and the 900 MHz B0 in partial
-  calls (runs `record_1ghz_r4` and `record_b0_r5`), and on the 1 GHz B0 all
-  of them but `equiv` (run `record_b0_1ghz_r5`); the figure checks passed on
-  the 900 MHz A0 (run `record_r4`). A partial call signs nothing off.
 - 900 MHz A0: `make signoff-a0` from a clean clone of commit 442357a with
   the locked limits beside it (run `release_a0_r9`, `runs/release_r9.rst`,
   1 h 23 min): `SIGNOFF PASS estevan_wce: 30 passed; not applicable:
@@ -107,25 +104,33 @@ is a candidate on four new layouts. State by item:
   `release_b0_r9`, 44 min): `SIGNOFF PASS estevan_wce_b0: 31 passed; not
   applicable: antenna, rebuilt, levels`; its ECO equals record_b0_r5's byte
   for byte.
-- 1 GHz A0: not signed off with the release bars. `make signoff-a0
-  GRADE=1ghz` from a clean clone of commit 75f1d79 (run `release_1ghz_r2`)
-  was stopped at 04:20 UTC, 1 h 46 min after its sign-off started, with 23
-  checks passed (lock included) and the timing audits (exceptions, clocks,
-  constrained, sdc), goals, faults and record not ended.
-- 1 GHz B0: no whole sign-off with the release bars has run on the new
-  layout.
+- 1 GHz A0: `make signoff-a0 GRADE=1ghz` from a clean clone of commit
+  a0c52d0 (run `release_1ghz_r3`, 2 h 19 min; its timing audits ended 2 h 13
+  min after its sign-off started): `SIGNOFF PASS estevan_wce_1ghz: 30 passed; not
+  applicable: frozen, antenna, rebuilt, levels`, its `lock` check passed.
+  An earlier run of it (`release_1ghz_r2`) was stopped in the timing audits.
+- 1 GHz B0: not signed off. `make signoff-b0 GRADE=1ghz` from a clean clone
+  of commit a0c52d0 (run `release_b0_1ghz_r2`, 1 h 38 min): `SIGNOFF FAIL
+  estevan_wce_b0_1ghz (not signed off): 30 passed; failed: equiv; not
+  applicable: antenna, rebuilt, levels`. The release bars fail an open
+  item; `equiv` is the only check that did not pass, and its failure is the
+  tool item below. Its ECO equals `record_b0_1ghz_r5`'s byte for byte.
 - 1 GHz B0, `equiv`: sign-off's equivalence check leaves 19 bits of the
   order control's pending counts undecided, after 3,144 s beside another
-  run (`record_b0_1ghz_r5`) and after 1,956 s alone (`equiv_b0_1ghz_r6`),
-  as it did on release 1.2's first 1 GHz B0. The item stands in
+  run (`record_b0_1ghz_r5`), after 1,956 s alone (`equiv_b0_1ghz_r6`) and
+  after 2,002 s in the release run (`release_b0_1ghz_r2`, the same 19
+  bits), as it did on release 1.2's first 1 GHz B0. The item stands in
   `tb/pending` as a tool item, so that configuration can reach
-  `SIGNOFF OPEN` at best, not `SIGNOFF PASS`. Our own two-step equivalence
+  `SIGNOFF OPEN` in a plain run and fails with the release bars, never
+  `SIGNOFF PASS`, until the solver decides. Our own two-step equivalence
   stands in: `make b0-eco-equiv GRADE=1ghz` finds the ECO's routed netlist
   equal to the B0 synthesis and that equal to the B0 RTL, and a copy with
-  one gate changed different; sign-off's `rtl` check passes.
+  one gate changed different (run `release_b0_1ghz_r2`); sign-off's `rtl`
+  check passes.
 - Own checks: scan shift, the X check and the floorplan check passed inside
-  the record runs at both grades, and B0's ECO checks (scan shift through
-  15,144 flops, X check) on both B0s. `make routed-equiv`, `make
+  the record runs and the release runs at both grades, and B0's ECO checks
+  (scan shift through 15,144 flops, X check) on both B0s, the 1 GHz B0's
+  after its failed sign-off in run `release_b0_1ghz_r2`. `make routed-equiv`, `make
   b0-eco-equiv` (each equal, each copy with one gate changed different) and `make b0-traces` (0
   of 12 runs differ) passed at both grades on the layouts of runs
   `record_b0_r5` and `record_b0_1ghz_r5`.
