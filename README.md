@@ -120,9 +120,10 @@ leaves undecided (a tool item, below). State by item:
   run (`record_b0_1ghz_r5`), after 1,956 s alone (`equiv_b0_1ghz_r6`) and
   after 2,002 s in the release run (`release_b0_1ghz_r2`, the same 19
   bits), as it did on release 1.2's first 1 GHz B0. The item stands in
-  `tb/pending` as a tool item, so that configuration can reach
-  `SIGNOFF OPEN` in a plain run and fails with the release bars, never
-  `SIGNOFF PASS`, until the solver decides. Our own two-step equivalence
+  `tb/pending` as a tool item: with it that configuration fails with the
+  release bars (run `release_b0_1ghz_r2`), a plain whole run would end
+  `SIGNOFF OPEN` by sign-off's own verdict rules (no such run was made),
+  and neither is `SIGNOFF PASS` until the solver decides. Our own two-step equivalence
   stands in: `make b0-eco-equiv GRADE=1ghz` finds the ECO's routed netlist
   equal to the B0 synthesis and that equal to the B0 RTL, and a copy with
   one gate changed different (run `release_b0_1ghz_r2`); sign-off's `rtl`
