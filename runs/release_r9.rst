@@ -142,3 +142,9 @@ equal to the B0 synthesis, that equal to the B0 RTL, and the copy with one
 AND gate made an OR different, as expected). Its ECO ``final.def`` and
 ``final.v`` are the same byte for byte as record_b0_1ghz_r5's (SHA-256
 b8bd5aaf2e4cb7b8... and f8bbbe044ee009ab...).
+
+The routed ECO layout of this run, by unit, drawn by ``make layout-pictures
+GRADE=1ghz REPORT_BASE=build/b0_1ghz/eco`` in the same clone (with the
+1 GHz A0's flow variables for ``REPORT_VARS``):
+
+.. image:: release_b0_1ghz_r2_routed.png

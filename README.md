@@ -146,6 +146,9 @@ leaves undecided (a tool item, below). State by item:
 
 Still open or weak:
 
+- The 1 GHz B0 is not signed off: its release-bar run ends `SIGNOFF FAIL`
+  with 30 checks passed and `equiv` failed on 19 undecided registers, the
+  tool item in `tb/pending` (run `release_b0_1ghz_r2`, Status).
 - Hold buffers and register output inverters: 10,175 at 900 MHz and 10,069
   on the 1 GHz A0, against the target of 9,078. The 7,901 inverters are
   structural: SDFH has only QN, sign-off's `equiv` and `rtl` pair registers
