@@ -375,7 +375,7 @@ Other records
 - ``release_r9.rst``: the whole sign-offs with the release bars of the new
   layouts from clean clones (release_a0_r9, release_b0_r9, release_1ghz_r2,
   stopped, release_1ghz_r3 and release_b0_1ghz_r2).
-- ci_r13 to ci_r18: ``make ci`` (``.ci/run``) from clean clones of commits
-  0e25900, 816deaa, cb566d5, 75f1d79, c0273ab and c8d9304 with an empty
-  HOME: ``ci: 8 passed, 0 failed`` in 8 min 16 s, 10 min 3 s, 9 min 26 s,
-  9 min 42 s, 10 min 15 s and 9 min 27 s.
+- ci_r13 to ci_r19: ``make ci`` (``.ci/run``) from clean clones of commits
+  0e25900, 816deaa, cb566d5, 75f1d79, c0273ab, c8d9304 and da616da with an
+  empty HOME: ``ci: 8 passed, 0 failed`` in 8 min 16 s, 10 min 3 s, 9 min
+  26 s, 9 min 42 s, 10 min 15 s, 9 min 27 s and 10 min 2 s.

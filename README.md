@@ -138,8 +138,8 @@ leaves undecided (a tool item, below). State by item:
 - `make ci`: `ci: 8 passed, 0 failed` from a clean clone with an empty HOME,
   of commit 75f1d79 in 9 min 42 s (run `ci_r16`), of commit c0273ab, with
   the 1 GHz B0's tool row in `tb/pending`, in 10 min 15 s (run `ci_r17`),
-  and of commit c8d9304 in 9 min 27 s (run `ci_r18`); the later commits
-  change only documents.
+  of commit c8d9304 in 9 min 27 s (run `ci_r18`) and of commit da616da in
+  10 min 2 s (run `ci_r19`); the later commits change only documents.
 - `make rebuild-check` compares with release 1.1's layouts and holds only for
   the sources of commit 95ee0c2 and earlier; it is outside `make signoff`
   and CI.
